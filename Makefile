@@ -22,9 +22,9 @@ TOP := build/edasich_cdr
 
 all: top
 
-lane: $(LANE)/3_place.odb views
+lane: $(LANE)/6_final.gds views
 
-top: $(TOP)/3_place.odb views
+top: $(TOP)/6_final.gds
 
 # Level settings
 $(LANE)/%: export DESIGN := cdr_lane
@@ -60,7 +60,22 @@ LOAD := flow/load.tcl
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v flow/floorplan_partition.tcl flow/settings_cdr_lane.tcl constraints/cdr_lane.sdc $(LOAD)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_partition.tcl
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_edasich_cdr.tcl constraints/edasich_cdr.sdc $(LOAD) $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib
+# The top follows the partition's views by content: the abstract sets its floorplan and the
+# timing views its clock tree and repair, so a rebuilt partition with unchanged views leaves
+# the top as it is.
+$(TOP)/lane_abstract.copy: $(LANE)/cdr_lane.lef
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(TOP)/lane_timing.copy: $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_edasich_cdr.tcl constraints/edasich_cdr.sdc $(LOAD) $(TOP)/lane_abstract.copy
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
 
 build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb flow/tapcell.tcl
@@ -72,26 +87,76 @@ $(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb flow/pdn_partition.tcl
 $(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pdn_top.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_top.tcl
 
-# Placement
-build/%/3_1_global_place.odb: build/%/2_3_pdn.odb flow/global_place.tcl
+# Scan flops, before placement
+build/%/2_4_scan.odb: build/%/2_3_pdn.odb flow/scan_swap.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
+
+# Placement, with the chains stitched on the global placement
+build/%/3_1_global_place.odb: build/%/2_4_scan.odb flow/global_place.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
 
-build/%/3_2_resize.odb: build/%/3_1_global_place.odb flow/resize.tcl
+build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains_%.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_stitch.tcl
+
+build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb flow/resize.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/resize.tcl
 
-build/%/3_place.odb: build/%/3_2_resize.odb flow/detail_place.tcl flow/report.tcl
+build/%/3_place.odb: build/%/3_3_resize.odb flow/detail_place.tcl flow/report.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_place.tcl
+
+# Clock trees and routing
+# Repair from the clock tree on loads the slow and the fast corner.
+$(TOP)/4_cts.odb: $(TOP)/lane_timing.copy
+
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/report.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
+
+build/%/5_1_global_route.odb: build/%/4_cts.odb flow/global_route.tcl flow/report.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
+
+build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_route.tcl
+
+build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl flow/report.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
+
+# GDS from the final DEF and the kit's cell layouts
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/%/6_final.gds: build/%/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --reference-dir $(abspath $(@D)) \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def \
+		-rd in_files="$(CELL_GDS) $(GDS_BLOCKS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1
+
+$(LANE)/%: export GDS_LEFS :=
+$(LANE)/%: export GDS_BLOCKS :=
+$(TOP)/%: export GDS_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(abspath $(LANE)/cdr_lane.lef)
+$(TOP)/%: export GDS_BLOCKS := $(abspath $(LANE)/6_final.gds)
 
 # Partition views for the top
 # write_timing_model needs a session per corner: with several corners loaded, every view
 # would get the slow corner's clock-to-output.
+# LANE_VIEWS names the lane stage that the views come from; a placed lane lets the top start
+# early, and the top's clock tree and routing then take the final views.
+LANE_VIEWS ?= 6_final
 views: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 
-$(LANE)/cdr_lane_%.lib: $(LANE)/3_place.odb flow/views.tcl
+$(LANE)/cdr_lane_%.lib: $(LANE)/$(LANE_VIEWS).odb flow/views.tcl
 	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
 
-$(LANE)/cdr_lane.lef: $(LANE)/3_place.odb flow/abstract.tcl
+$(LANE)/cdr_lane.lef: $(LANE)/$(LANE_VIEWS).odb flow/abstract.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
+
+# Bump feed points for the top's drop analysis, generated from its grid and committed
+signoff/edasich_cdr_bumps.toml: $(TOP)/2_3_pdn.odb flow/bumps.tcl
+	DESIGN=edasich_cdr DESIGN_JSON=design.json BUILD_DIR=$(TOP) MACROS="fakeregfile_64x64 fakeram7_256x32" \
+		BLOCKS=cdr_lane INPUT=$< OUTPUT=$@ $(OPENROAD) flow/bumps.tcl
 
 # Floorplan and scan targets
 check_floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
@@ -127,7 +192,7 @@ function_top:
 early_lane: $(LANE)/3_place.odb
 	signoff run signoff/cdr_lane.toml --early $< --out build/signoff/ci_cdr_lane_early -j 8
 
-early_top: $(TOP)/3_place.odb views
+early_top: $(TOP)/6_final.gds
 	signoff run signoff/edasich_cdr.toml --early $(TOP)/3_place.odb --out build/signoff/ci_edasich_cdr_early -j 8
 
 # Layout pictures in doc/images, made from the placed databases
@@ -137,3 +202,6 @@ pictures: $(LANE)/3_place.odb $(TOP)/3_place.odb
 	python3 flow/layout_picture.py $(LANE)/cells.txt doc/images/cdr_lane_placed.png --height 400
 	INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/cells.txt $(OPENROAD) flow/dump_cells.tcl
 	python3 flow/layout_picture.py $(TOP)/cells.txt doc/images/edasich_cdr_placed.png --height 700
+
+# Own checks and reports
+include $(wildcard mk/*.mk)

@@ -88,16 +88,31 @@ set_max_delay 300 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # Scan
-set_input_delay -max 300 -clock core_clk [get_ports {scan_en scan_in*}]
-set_input_delay -min 0 -clock core_clk [get_ports {scan_en scan_in*}]
-set_output_delay -max 300 -clock core_clk [get_ports scan_out*]
-set_output_delay -min 0 -clock core_clk [get_ports scan_out*]
+# Chains 0 to 2 hold the lane_clk registers and chain 3 the core_clk registers. The tester's
+# budgets count from each clock's mean arrival, like the other port budgets.
+set lane_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set lane_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set lane_tester [at_mean_arrival lane_clk]
+set core_tester [at_mean_arrival core_clk]
+set_input_delay -max 300 {*}$core_tester [get_ports {scan_in[3]}]
+set_input_delay -min 0 {*}$core_tester [get_ports {scan_in[3]}]
+set_input_delay -max 300 {*}$lane_tester $lane_chain_inputs
+set_input_delay -min 0 {*}$lane_tester $lane_chain_inputs
+set_output_delay -max 300 {*}$core_tester [get_ports {scan_out[3]}]
+set_output_delay -min 0 {*}$core_tester [get_ports {scan_out[3]}]
+set_output_delay -max 300 {*}$lane_tester $lane_chain_outputs
+set_output_delay -min 0 {*}$lane_tester $lane_chain_outputs
 
-# scan_en is left free in the flow and in sign-off shift mode, so that the gated registers get a
-# shift clock and their shift paths are timed and repaired. It switches only at the 5000 ps
-# shift rate, so the flow bounds its tree to 2000 ps instead of timing it at the functional
-# clocks. Sign-off shift mode times it at the shift rate under the 700 ps crossing bound.
+# Scan enable
+# The tester drives scan_en from its own 200 MHz shift clock, 500 to 600 ps after the edge, and
+# the shift clocks come from the same tester, so scan_en is timed from a virtual clock of that
+# period that is not asynchronous to the others. scan_en is left free in the flow and in sign-off
+# shift mode, so that the gated registers get a shift clock and their shift paths are timed and
+# repaired; the flow bounds it to 2000 ps, since it never switches at the functional rate.
 # Functional mode holds it at 0.
+create_clock -name scan_clk -period 5000
+set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
+set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
 if {![info exists scan_shift]} {
     set_max_delay 2000 -from [get_ports scan_en]
 }

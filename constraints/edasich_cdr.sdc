@@ -90,16 +90,46 @@ set_max_delay 700 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # Scan
-set_input_delay -max 300 -clock core_clk [get_ports {scan_en scan_in*}]
-set_input_delay -min 0 -clock core_clk [get_ports {scan_en scan_in*}]
-set_output_delay -max 300 -clock core_clk [get_ports scan_out*]
-set_output_delay -min 0 -clock core_clk [get_ports scan_out*]
+# Chains 3N to 3N+2 pass through lane N on laneN_clk, chains 24 to 31 hold each row's core_clk
+# registers and chain 32 the hclk registers. The tester's budgets count from each clock's mean
+# arrival, like the other port budgets.
+proc scan_ports {direction chains} {
+    set names {}
+    foreach chain $chains {
+        lappend names scan_${direction}\[$chain\]
+    }
+    return [get_ports $names]
+}
+foreach lane $lanes {
+    set chains [list [expr {3 * $lane}] [expr {3 * $lane + 1}] [expr {3 * $lane + 2}]]
+    set tester [at_mean_arrival lane${lane}_clk]
+    set_input_delay -max 300 {*}$tester [scan_ports in $chains]
+    set_input_delay -min 0 {*}$tester [scan_ports in $chains]
+    set_output_delay -max 300 {*}$tester [scan_ports out $chains]
+    set_output_delay -min 0 {*}$tester [scan_ports out $chains]
+}
+set core_chains {24 25 26 27 28 29 30 31}
+set tester [at_mean_arrival core_clk]
+set_input_delay -max 300 {*}$tester [scan_ports in $core_chains]
+set_input_delay -min 0 {*}$tester [scan_ports in $core_chains]
+set_output_delay -max 300 {*}$tester [scan_ports out $core_chains]
+set_output_delay -min 0 {*}$tester [scan_ports out $core_chains]
+set tester [at_mean_arrival hclk]
+set_input_delay -max 300 {*}$tester [scan_ports in 32]
+set_input_delay -min 0 {*}$tester [scan_ports in 32]
+set_output_delay -max 300 {*}$tester [scan_ports out 32]
+set_output_delay -min 0 {*}$tester [scan_ports out 32]
 
-# scan_en is left free in the flow and in sign-off shift mode, so that the gated registers get a
-# shift clock and their shift paths are timed and repaired. It switches only at the 5000 ps
-# shift rate, so the flow bounds its tree to 2000 ps instead of timing it at the functional
-# clocks. Sign-off shift mode times it at the shift rate under the 700 ps crossing bound.
+# Scan enable
+# The tester drives scan_en from its own 200 MHz shift clock, 500 to 600 ps after the edge, and
+# the shift clocks come from the same tester, so scan_en is timed from a virtual clock of that
+# period that is not asynchronous to the others. scan_en is left free in the flow and in sign-off
+# shift mode, so that the gated registers get a shift clock and their shift paths are timed and
+# repaired; the flow bounds it to 2000 ps, since it never switches at the functional rate.
 # Functional mode holds it at 0.
+create_clock -name scan_clk -period 5000
+set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
+set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
 if {![info exists scan_shift]} {
     set_max_delay 2000 -from [get_ports scan_en]
 }

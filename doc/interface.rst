@@ -136,9 +136,9 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - ``core_clk``
+     - tester's shift clock
      - scan shift enable, also the test enable of every clock gate, 0 in ``func``
-     - input 0 to 300 ps
+     - input 300 ps, no hold check
    * - ``test_mode``
      - in
      - 1
@@ -147,15 +147,17 @@ Top ports
      - ``set_max_delay`` 700 ps
    * - ``scan_in``
      - in
-     - 8
-     - ``core_clk``
-     - chain inputs, ``scan_in[N]`` feeds lane N's chains once scan is inserted
+     - 33
+     - the chain's clock
+     - chain inputs: ``scan_in[3N+2:3N]`` feed lane N's ``lane_clk`` chains, ``scan_in[24+N]``
+       lane N's ``core_clk`` chain and then row N's own ``core_clk`` registers, ``scan_in[32]``
+       the ``hclk`` registers
      - input 0 to 300 ps
    * - ``scan_out``
      - out
-     - 8
-     - ``core_clk``
-     - chain outputs, 0 until scan is inserted
+     - 33
+     - the chain's clock
+     - chain outputs, numbered as ``scan_in``
      - output 0 to 300 ps
 
 AHB-Lite slave
@@ -663,14 +665,14 @@ bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - ``core_clk``, static
+     - tester's shift clock, static
      - as at the top
-     - input 0 to 300 ps, ``set_max_delay`` 300 ps
+     - input 300 ps, ``set_max_delay`` 300 ps
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4
-     - ``core_clk``
-     - chain ports, ``scan_out`` 0 until scan is inserted
+     - ``lane_clk`` for chains 0 to 2, ``core_clk`` for chain 3
+     - chain ports; chain 0 starts with the falling-edge ADC capture registers
      - 0 to 300 ps
 
 Register handshake at the partition edge

@@ -542,11 +542,44 @@ name and port and runs at 5 ns, and no chain mixes clocks, so no lockup latch is
 passes no rising edge through an ``ICGx1`` whose test enable is held at 1, so holding ``scan_en``
 would leave every gated register untimed in shift and without hold repair. The flow's SDC therefore
 leaves ``scan_en`` and ``test_mode`` free, and bounds the ``scan_en`` tree to 2,000 ps because it
-switches at the shift rate. The sign-off ``func`` mode holds both at 0 by case analysis. The sign-off
-``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that the gated registers get a
-shift clock in sign-off too. Whether every scan register then has a shift-mode hold check can only be
-shown once the chains exist, so that check comes with scan insertion, a later stage (see Verification
-plan).
+never switches at the functional rate. The sign-off ``func`` mode holds both at 0 by case analysis.
+The sign-off ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that the gated
+registers get a shift clock in sign-off too.
+
+The tester drives ``scan_en`` from its own 200 MHz clock, 500 to 600 ps after that clock's edge, and
+it drives every shift clock from the same source. The SDC therefore times ``scan_en`` from a virtual
+clock ``scan_clk`` of 5 ns that is not asynchronous to the others, so ``scan_en`` keeps a setup and a
+hold check at every register in ``shift``.
+
+Scan
+----
+
+Every register is a scan register except the synchronizer stages and the reset synchronizers'
+``DFFASRHQNx1`` cells. Synthesis maps registers to ``DFFHQNx1`` and ``DFFLQNx1``, which the scan step
+swaps for ``SDFHx1`` and ``SDFLx1`` before placement (``flow/scan_swap.tcl``). The chains are stitched
+by location on the global placement (``flow/scan_stitch.tcl``), one clock a chain, and each one leaves
+its head along the upper half of its registers and returns along the lower half, so that it ends near
+the port it started from. The scan cells have only a QN output, so every stage inverts the bit it
+passes on. The ADC capture registers, on the falling edge of ``lane_clk``, lead chain 0. A
+falling-edge register ahead of rising-edge ones passes each bit on half a cycle later, so nothing is
+lost.
+
+.. table:: Scan chains (lengths from the current build)
+
+   ====================  =====================================================  ==================
+   chain                 registers                                              length
+   ====================  =====================================================  ==================
+   lane 0                ``lane_clk``, falling edge then rising edge, north     144 + 919
+   lane 1                ``lane_clk``, middle band                              1,062
+   lane 2                ``lane_clk``, south band                               1,063
+   lane 3                ``core_clk``                                           69
+   top 3N to 3N+2        partition N's chains 0 to 2, passed through            as lane 0 to 2
+   top 24+N              partition N's chain 3, then row N's ``core_clk``       69 + 397 to 529
+                         registers
+   top 32                every ``hclk`` register                                896
+   ====================  =====================================================  ==================
+
+The longest chain, 1,063 registers, shifts in 5.3 us at 200 MHz.
 
 Port budgets
 ------------
@@ -560,7 +593,8 @@ Port budgets
    ``laneN_phase_code``                            ``laneN_clk`` at its pin                                                    0 to 360 ps
    ``fec_data``, ``fec_valid``, ``fec_ready``      ``core_clk``, mean arrival at the port registers  0 to 445 ps               0 to 445 ps
    AHB inputs, ``hresetn``, AHB outputs            ``hclk``, mean arrival at the port registers      0 to 1.1 ns               0 to 1.1 ns
-   ``scan_en``, ``scan_in``, ``scan_out``          ``core_clk``, at the shift rate in ``shift``      0 to 300 ps               0 to 300 ps
+   ``scan_en``                                     ``scan_clk``, virtual, 5 ns                       500 to 600 ps
+   ``scan_in``, ``scan_out``                       the chain's clock, mean arrival                   0 to 300 ps               0 to 300 ps
    ``laneN_rst_n``, ``core_rst_n``, ``test_mode``  asynchronous                                      ``set_max_delay`` 700 ps
    ==============================================  ================================================  ========================  ===========
 
@@ -606,8 +640,12 @@ between the two levels at the partition pin.
      - asynchronous, from the pin
      - ``set_max_delay`` 300 ps
      - 700 ps bound, 400 ps of it at the top, reset synchronizers next to the pins
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``core_clk``, at the shift rate in ``shift``
+   * - ``scan_en``
+     - ``scan_clk``, virtual
+     - input 500 to 600 ps
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - ``lane_clk`` (chains 0 to 2) or ``core_clk`` (chain 3), mean arrival
      - input and output 0 to 300 ps
      - as at the top
 

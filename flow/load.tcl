@@ -5,24 +5,34 @@ set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/settings_$design.tcl
 set_thread_count $::env(THREADS)
 
-# Liberty of the corner; the SRAMs have a typical view only
+# Liberty of each corner; the SRAMs have a typical view only
+# Repair after the clock tree loads the slow and the fast corner together; views and reports
+# load one.
 source $platform/liberty_suppressions.tcl
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS typical TT fast FF} $corner]
-# The releases are the platform's own; the FF corner also ships a later SIMPLE release.
-foreach vt {RVT LVT SLVT} {
-    foreach release {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-        lassign [split $release _] group date
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    # The releases are the platform's own; the FF corner also ships a later SIMPLE release.
+    foreach vt {RVT LVT SLVT} {
+        foreach release {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+            lassign [split $release _] group date
+            read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
+        }
+        read_liberty {*}$corner_args $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    foreach macro $::env(MACROS) {
+        read_liberty {*}$corner_args $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $::env(BLOCKS) {
+        read_liberty {*}$corner_args build/$block/${block}_$corner.lib
+    }
 }
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block $::env(BLOCKS) {
-    read_liberty build/$block/${block}_$corner.lib
-}
+set corner [lindex $corners 0]
 
 # Checkpoint
 # A database carries its technology and cells; the netlist needs them read first.

@@ -1,5 +1,7 @@
-# Placement figures at the slow corner
-estimate_parasitics -placement
+# Timing and cell figures of a stage
+if {![info exists parasitics_ready]} {
+    estimate_parasitics -placement
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -41,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set summary [open $build/place_summary.txt w]
+set summary [open $build/[file rootname [file tail $::env(OUTPUT)]]_summary.txt w]
 foreach line [list \
     [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
     [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
@@ -74,7 +76,7 @@ if {[llength [get_ports -quiet fec_ready]]} {
     set slack [get_property [lindex $paths 0] slack]
     set line [format "fec_ready_endpoints %d\nfec_ready_slack_ps %.1f" [llength $paths] $slack]
     puts $line
-    set summary [open $build/place_summary.txt a]
+    set summary [open $build/[file rootname [file tail $::env(OUTPUT)]]_summary.txt a]
     puts $summary $line
     close $summary
 }

@@ -3,7 +3,7 @@
 # Floorplan
 # The core is a 2:1 rectangle whose height comes from the first placement, so that the
 # placed design measures 58% utilization.
-set core_height 58.05
+set core_height 60.75
 set core_margin 0.54
 set macro_halo 2.16
 set utilization_target 58
@@ -21,3 +21,21 @@ set strap_width 0.288
 
 # Placement
 set place_density 0.66
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10
+set hold_buffer_percent 40
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 15
+set port_register_window 10
+set port_register_reach 30
+set port_register_inputs {adc_data* scan_in*}
+set port_register_outputs {phase_code* rx_data* rx_valid rx_marker hist_bin* hist_valid scan_out*}
+
+# Routing
+set clock_layers {M4 M6}
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1}

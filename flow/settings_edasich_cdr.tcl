@@ -29,3 +29,21 @@ set sram_strap_width 0.12
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set hold_margin 10
+set hold_buffer_percent 40
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 15
+set port_register_window 10
+set port_register_reach 30
+set port_register_inputs {fec_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hresetn scan_in*}
+set port_register_outputs {fec_data* fec_valid hreadyout hresp hrdata* scan_out*}
+
+# Routing
+set clock_layers {M4 M7}
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}

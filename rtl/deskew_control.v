@@ -166,16 +166,22 @@ module deskew_control (
   wire [1:0] count_taken = stored_any ? stored_count - 2'd1 + {1'b0, step_pipe} : 2'd0;
   wire [1:0] count_kept = fec_valid ? stored_count + {1'b0, step_pipe} : count_taken;
 
+  // Both candidates are kept as cut points in logic mapping, so fec_ready passes one gate level.
+  (* keep *) wire       valid_if_taken = ~reset & (stored_any | step_pipe);
+  (* keep *) wire       valid_if_kept = ~reset & (fec_valid | stored_any | step_pipe);
+  (* keep *) wire [1:0] count_if_taken = reset ? 2'd0 : count_taken;
+  (* keep *) wire [1:0] count_if_kept = reset ? 2'd0 : count_kept;
+
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       step_pipe <= 1'b0;
-      fec_valid <= 1'b0;
-      stored_count <= 2'd0;
-    end else begin
+    else
       step_pipe <= step;
-      fec_valid <= (fec_valid & ~fec_ready) | stored_any | step_pipe;
-      stored_count <= fec_ready ? count_taken : count_kept;
-    end
+  end
+
+  always @(posedge clk) begin
+    fec_valid <= fec_ready ? valid_if_taken : valid_if_kept;
+    stored_count <= fec_ready ? count_if_taken : count_if_kept;
   end
 
 endmodule

@@ -78,12 +78,18 @@ module edasich_cdr (
   // scan
   input          scan_en,
   input          test_mode,
-  input  [7:0]   scan_in,
-  output [7:0]   scan_out
+  input  [32:0]  scan_in,
+  output [32:0]  scan_out
 );
 
-  // Chains are stitched at scan insertion
-  assign scan_out = 8'd0;
+  // Scan chains
+  // Each partition's three lane_clk chains pass straight through, scan_in[3N+2:3N] to
+  // scan_out[3N+2:3N]. Its core_clk chain starts at scan_in[24+N] and continues through the
+  // row's own core_clk registers to scan_out[24+N]; the hclk registers form chain 32. The top's
+  // own chains are stitched at scan insertion.
+  wire [7:0] lane_core_scan_out;
+
+  assign scan_out[32:24] = 9'd0;
 
   // Lane partition outputs
   wire [383:0] rx_data;
@@ -207,8 +213,8 @@ module edasich_cdr (
     .lane_active      (lane_active[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[24], scan_in[2:0]}),
+    .scan_out         ({lane_core_scan_out[0], scan_out[2:0]})
   );
 
   cdr_lane u_lane1 (
@@ -238,8 +244,8 @@ module edasich_cdr (
     .lane_active      (lane_active[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[25], scan_in[5:3]}),
+    .scan_out         ({lane_core_scan_out[1], scan_out[5:3]})
   );
 
   cdr_lane u_lane2 (
@@ -269,8 +275,8 @@ module edasich_cdr (
     .lane_active      (lane_active[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[26], scan_in[8:6]}),
+    .scan_out         ({lane_core_scan_out[2], scan_out[8:6]})
   );
 
   cdr_lane u_lane3 (
@@ -300,8 +306,8 @@ module edasich_cdr (
     .lane_active      (lane_active[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[27], scan_in[11:9]}),
+    .scan_out         ({lane_core_scan_out[3], scan_out[11:9]})
   );
 
   cdr_lane u_lane4 (
@@ -331,8 +337,8 @@ module edasich_cdr (
     .lane_active      (lane_active[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[28], scan_in[14:12]}),
+    .scan_out         ({lane_core_scan_out[4], scan_out[14:12]})
   );
 
   cdr_lane u_lane5 (
@@ -362,8 +368,8 @@ module edasich_cdr (
     .lane_active      (lane_active[5]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[29], scan_in[17:15]}),
+    .scan_out         ({lane_core_scan_out[5], scan_out[17:15]})
   );
 
   cdr_lane u_lane6 (
@@ -393,8 +399,8 @@ module edasich_cdr (
     .lane_active      (lane_active[6]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[30], scan_in[20:18]}),
+    .scan_out         ({lane_core_scan_out[6], scan_out[20:18]})
   );
 
   cdr_lane u_lane7 (
@@ -424,8 +430,8 @@ module edasich_cdr (
     .lane_active      (lane_active[7]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (4'd0),
-    .scan_out         ()
+    .scan_in          ({scan_in[31], scan_in[23:21]}),
+    .scan_out         ({lane_core_scan_out[7], scan_out[23:21]})
   );
 
   // Deskew buffers

@@ -25,7 +25,8 @@ module fec_output (
   wire       storage2_clk;
 
   // fec_ready arrives late, so each next state is prepared for a taken and for a kept head, and
-  // fec_ready selects between them last
+  // fec_ready selects between them last. The keep attribute holds both candidates, reset included,
+  // as cut points in logic mapping, so that fec_ready passes one gate level before the registers.
   wire        stored_any = (stored_count != 2'd0);
   wire [1:0]  write_next = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
   wire [1:0]  read_next = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
@@ -81,22 +82,25 @@ module fec_output (
     endcase
   end
 
-  // Head register
-  always @(posedge clk)
-    data <= fec_ready ? data_taken : data_kept;
+  // Next states with reset
+  (* keep *) wire [47:0] data_if_taken = data_taken;
+  (* keep *) wire [47:0] data_if_kept = data_kept;
+  (* keep *) wire        valid_if_taken = ~reset & (stored_any | word_valid);
+  (* keep *) wire        valid_if_kept = ~reset & (head_valid | stored_any | word_valid);
+  (* keep *) wire [1:0]  write_if_taken = reset ? 2'd0 : write_taken;
+  (* keep *) wire [1:0]  write_if_kept = reset ? 2'd0 : write_kept;
+  (* keep *) wire [1:0]  read_if_taken = reset ? 2'd0 : read_taken;
+  (* keep *) wire [1:0]  read_if_kept = reset ? 2'd0 : read_kept;
+  (* keep *) wire [1:0]  count_if_taken = reset ? 2'd0 : count_taken;
+  (* keep *) wire [1:0]  count_if_kept = reset ? 2'd0 : count_kept;
 
+  // Head register and pointers
   always @(posedge clk) begin
-    if (reset) begin
-      head_valid <= 1'b0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      stored_count <= 2'd0;
-    end else begin
-      head_valid <= (head_valid & ~fec_ready) | stored_any | word_valid;
-      write_pointer <= fec_ready ? write_taken : write_kept;
-      read_pointer <= fec_ready ? read_taken : read_kept;
-      stored_count <= fec_ready ? count_taken : count_kept;
-    end
+    data <= fec_ready ? data_if_taken : data_if_kept;
+    head_valid <= fec_ready ? valid_if_taken : valid_if_kept;
+    write_pointer <= fec_ready ? write_if_taken : write_if_kept;
+    read_pointer <= fec_ready ? read_if_taken : read_if_kept;
+    stored_count <= fec_ready ? count_if_taken : count_if_kept;
   end
 
 endmodule
