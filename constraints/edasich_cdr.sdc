@@ -92,7 +92,9 @@ set_false_path -hold -from $asynchronous_inputs
 # Scan
 # Chains 3N to 3N+2 pass through lane N on laneN_clk, chains 24 to 31 hold each row's core_clk
 # registers and chain 32 the hclk registers. The tester's budgets count from each clock's mean
-# arrival, like the other port budgets.
+# arrival, like the other port budgets. They apply while the chains shift; in functional mode the
+# tester does not sample scan_out, so the chain ports keep only the period.
+set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 0}]
 proc scan_ports {direction chains} {
     set names {}
     foreach chain $chains {
@@ -103,21 +105,21 @@ proc scan_ports {direction chains} {
 foreach lane $lanes {
     set chains [list [expr {3 * $lane}] [expr {3 * $lane + 1}] [expr {3 * $lane + 2}]]
     set tester [at_mean_arrival lane${lane}_clk]
-    set_input_delay -max 300 {*}$tester [scan_ports in $chains]
+    set_input_delay -max $scan_delay {*}$tester [scan_ports in $chains]
     set_input_delay -min 0 {*}$tester [scan_ports in $chains]
-    set_output_delay -max 300 {*}$tester [scan_ports out $chains]
+    set_output_delay -max $scan_delay {*}$tester [scan_ports out $chains]
     set_output_delay -min 0 {*}$tester [scan_ports out $chains]
 }
 set core_chains {24 25 26 27 28 29 30 31}
 set tester [at_mean_arrival core_clk]
-set_input_delay -max 300 {*}$tester [scan_ports in $core_chains]
+set_input_delay -max $scan_delay {*}$tester [scan_ports in $core_chains]
 set_input_delay -min 0 {*}$tester [scan_ports in $core_chains]
-set_output_delay -max 300 {*}$tester [scan_ports out $core_chains]
+set_output_delay -max $scan_delay {*}$tester [scan_ports out $core_chains]
 set_output_delay -min 0 {*}$tester [scan_ports out $core_chains]
 set tester [at_mean_arrival hclk]
-set_input_delay -max 300 {*}$tester [scan_ports in 32]
+set_input_delay -max $scan_delay {*}$tester [scan_ports in 32]
 set_input_delay -min 0 {*}$tester [scan_ports in 32]
-set_output_delay -max 300 {*}$tester [scan_ports out 32]
+set_output_delay -max $scan_delay {*}$tester [scan_ports out 32]
 set_output_delay -min 0 {*}$tester [scan_ports out 32]
 
 # Scan enable

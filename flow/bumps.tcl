@@ -1,7 +1,8 @@
 # Flip-chip bumps as feed points for the top's drop analysis
-# Each rail's bumps stand on a 50 um grid, the VDD and VSS grids offset by half a pitch in both
-# directions. A bump is a 16 um pad, taken as feed points on every M9 strap of its rail under
-# the pad, at the pad's centre and 6 um above and below it.
+# Each rail's bumps stand in columns over every other M9 strap of that rail (43.2 um apart) and
+# 50 um apart along the column, the VSS rows offset by 25 um from the VDD rows. A bump is a 16 um
+# pad, taken as feed points on the M9 strap under its centre, at the pad's centre and 6 um above
+# and below it.
 source $::env(FLOW_DIR)/load.tcl
 
 set block [ord::get_db_block]
@@ -29,27 +30,26 @@ foreach rail {VDD VSS} {
 set output [open $::env(OUTPUT) w]
 puts $output "# Bump feed points for the drop analysis, written by flow/bumps.tcl from the top's grid"
 puts $output "\[power.sources\]"
-foreach rail {VDD VSS} offset {25.0 50.0} {
+foreach rail {VDD VSS} row_offset {25.0 50.0} {
     set points {}
     set bumps 0
-    for {set x $offset} {$x < $die_width - $pad_half} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $offset} {$y < $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
-            set under 0
-            foreach strap [dict get $straps $rail] {
-                lassign $strap strap_x strap_bottom strap_top
-                if {abs($strap_x - $x) > $pad_half} continue
-                foreach dy $pad_points {
-                    set point_y [expr {$y + $dy}]
-                    if {$point_y < $strap_bottom || $point_y > $strap_top} continue
-                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
-                    incr under
+    set columns [lsort -real -index 0 [dict get $straps $rail]]
+    foreach strap $columns index [lsearch -all $columns *] {
+        if {$index % 2 != 0} continue
+        lassign $strap x strap_bottom strap_top
+        for {set y $row_offset} {$y < $die_height - $pad_half} {set y [expr {$y + $bump_pitch}]} {
+            foreach dy $pad_points {
+                set point_y [expr {$y + $dy}]
+                if {$point_y < $strap_bottom || $point_y > $strap_top} {
+                    error "the $rail strap at $x um ends below the bump at $y um"
                 }
-            }
-            if {$under == 0} {
-                error "no $rail strap under the bump at $x $y"
+                lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
             }
             incr bumps
         }
+    }
+    if {$bumps == 0} {
+        error "no $rail bumps"
     }
     puts "$rail: $bumps bumps, [llength $points] feed points"
     puts $output "$rail = \[\n    [join $points ",\n    "],\n\]"

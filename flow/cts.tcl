@@ -309,10 +309,32 @@ report_clock_latency
 # Repair after the tree
 repair_design
 repair_timing -setup -repair_tns 100
-# Hold repair may use the platform's delay cells, which the other repairs must not take.
-unset_dont_use [get_lib_cells */HB*]
+# Hold repair may use the platform's delay cells, which the other repairs must not take. The
+# buffer trees of the inputs with the tightest setup budget stay untouched, so that a hold buffer
+# goes on the branch that needs it instead of on the shared trunk.
+set protected_nets {}
+foreach port [get_ports -quiet $hold_protected_inputs] {
+    set pending [list [[[ord::get_db_block] findBTerm [get_name $port]] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend protected_nets [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+}
+if {[llength $protected_nets] > 0} {
+    set_dont_touch $protected_nets
+}
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells */HB*]
+set_dont_use [get_lib_cells $hold_delay_cells]
+if {[llength $protected_nets] > 0} {
+    unset_dont_touch $protected_nets
+}
 detailed_placement
 check_placement -verbose
 

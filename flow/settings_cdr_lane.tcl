@@ -29,6 +29,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set hold_margin 10
 set hold_buffer_percent 40
+set hold_protected_inputs {}
+set hold_delay_cells {*/HB*}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 set port_register_window 10

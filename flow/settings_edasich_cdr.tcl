@@ -37,6 +37,10 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set hold_margin 10
 set hold_buffer_percent 40
+set hold_protected_inputs {fec_ready}
+# HB3 and HB4 took 156 to 172 ps at the slow corner on SRAM inputs that share their net with the
+# histogram increment, so the top's hold repair keeps to the two smaller delay cells.
+set hold_delay_cells {*/HB1xp67* */HB2xp67*}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 set port_register_window 10

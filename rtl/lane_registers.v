@@ -172,18 +172,17 @@ module lane_registers #(
     else
       read_value = 32'd0;
 
+  // Read data has no reset: the bridge may sample it after a lane reset has begun, as long as it
+  // saw the acknowledge first, and must then get the value read before the reset.
   clock_gate u_rdata_gate (
     .clk(clk),
-    .enable(reset | read_access),
+    .enable(read_access),
     .test_enable(scan_en),
     .gated_clk(rdata_clk)
   );
 
   always @(posedge rdata_clk)
-    if (reset)
-      reg_rdata <= 32'd0;
-    else
-      reg_rdata <= read_value;
+    reg_rdata <= read_value;
 
   // fields
   assign hold = stored[0];

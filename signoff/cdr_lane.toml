@@ -32,12 +32,20 @@ against = "pin"
 name = ["rx_data*", "rx_valid", "rx_marker", "hist_bin*", "hist_valid"]
 output_ns = [0.0, 0.54]
 
+# The tester drives scan_en 500 to 600 ps after its shift clock's edge
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
+input_ns = [0.5, 0.6]
+
+# The tester's chain budgets apply while the chains shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]

@@ -1,5 +1,5 @@
 # edasich_cdr: the top level with eight cdr_lane partitions and 16 SRAMs
-include = "signoff/edasich_cdr.limits.toml"
+include = ["signoff/edasich_cdr.limits.toml", "signoff/edasich_cdr_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -58,12 +58,20 @@ output_ns = [0.0, 1.1]
 name = ["hresetn"]
 input_ns = [0.0, 1.1]
 
+# The tester drives scan_en 500 to 600 ps after its shift clock's edge
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_en"]
+input_ns = [0.5, 0.6]
+
+# The tester's chain budgets apply while the chains shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]

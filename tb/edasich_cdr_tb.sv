@@ -25,6 +25,8 @@ module edasich_cdr_tb;
   localparam int TIMING_COEF = 3;
   localparam int SLICE_LOW_MID = 5;
   localparam int SLICE_HIGH = 6;
+  localparam int MARKER_LOW = 7;
+  localparam int MARKER_HIGH = 8;
   localparam int MARKER_CONFIG = 9;
   localparam int HISTOGRAM_CONFIG = 10;
   localparam int STATUS = 11;
@@ -77,8 +79,8 @@ module edasich_cdr_tb;
   wire [31:0] hrdata;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  wire [7:0] scan_out;
+  logic [32:0] scan_in = '0;
+  wire [32:0] scan_out;
 
   edasich_cdr dut (
     .lane0_clk(lane_clk[0]),
@@ -143,7 +145,9 @@ module edasich_cdr_tb;
 
   real lane_period [LANES] = '{default: LANE_PERIOD};
   bit lane_running [LANES] = '{default: 1'b1};
+  localparam int EDGE_RING = 64;
   longint lane_edge [LANES] = '{default: 0};
+  real edge_time [LANES][EDGE_RING];
 
   bit core_running = 1'b1;
 
@@ -193,7 +197,10 @@ module edasich_cdr_tb;
       end
     end
 
-    always @(posedge lane_clk[n]) lane_edge[n] <= lane_edge[n] + 1;
+    always @(posedge lane_clk[n]) begin
+      edge_time[n][int'((lane_edge[n] + 1) % EDGE_RING)] = $realtime;
+      lane_edge[n] <= lane_edge[n] + 1;
+    end
   end
 
   // front ends
@@ -203,6 +210,7 @@ module edasich_cdr_tb;
   longint damaged_frame = -1;
   logic [LANES-1:0] noisy_lanes = 8'h81;
   bit stream_on [LANES];
+  bit marker_stream [LANES];
   bit stream_started [LANES];
   real stream_time [LANES];
   longint lane_lag [LANES];
@@ -217,6 +225,8 @@ module edasich_cdr_tb;
 
   function automatic logic [47:0] frame_word(input int lane, input longint frame);
     logic [63:0] hash;
+    if (marker_stream[lane])
+      return MARKER;
     if (frame == damaged_frame && lane == damaged_lane)
       return MARKER ^ 48'h0000_0100_0000;
     if (frame % spacing == 0)
@@ -249,6 +259,12 @@ module edasich_cdr_tb;
   // to one of its loop registers.
   localparam int MODEL_RING = 64;
   bit scale_lane_one = 1'b0;
+
+  // Equalizer, timing taps and thresholds that bring-up writes to each lane; the loop model
+  // follows them
+  int lane_ffe [LANES][2];
+  int lane_timing [LANES][3];
+  int lane_thresholds [LANES][3];
   bit model_on [LANES];
   longint model_first [LANES];
   int model_ffe [LANES][2];
@@ -259,6 +275,7 @@ module edasich_cdr_tb;
   int model_freq [LANES];
   int model_phase [LANES];
   int model_code [LANES][MODEL_RING];
+  int model_freq_after [LANES][MODEL_RING];
   longint phase_codes_compared = 0;
 
   function automatic void model_start(input int lane);
@@ -314,6 +331,7 @@ module edasich_cdr_tb;
     model_freq[lane] = int'(freq_sum);
     model_phase[lane] = (model_phase[lane] + model_freq[lane] + (vote_sum <<< 14)) & 32'h00FF_FFFF;
     model_code[lane][int'(word % MODEL_RING)] = model_phase[lane] >> 16;
+    model_freq_after[lane][int'(word % MODEL_RING)] = model_freq[lane];
   endfunction
 
   // loop registers written from the bus end the model of that lane
@@ -525,6 +543,7 @@ module edasich_cdr_tb;
 
   longint ahb_transfers = 0;
   int ahb_last_cycles = 0;
+  real ahb_done_time = 0.0;
 
   // Inputs change 0.2 ns after an hclk edge, where the outputs also show what the next edge samples.
   // Driving them at the edge itself races with flops behind clock gates or zero-delay buffers.
@@ -564,6 +583,7 @@ module edasich_cdr_tb;
       end
       hclk_step();
     end
+    ahb_done_time = $realtime;
     if (hresp && !first_error)
       fail($sformatf("ERROR to %h without its first cycle", address));
     if (first_error && !hresp)
@@ -651,19 +671,28 @@ module edasich_cdr_tb;
 
   task automatic start_streams();
     for (int n = 0; n < LANES; n++) begin
-      model_ffe[n] = '{0, 16};
-      model_timing[n] = '{-2, 18, 18};
-      model_thresholds[n] = '{-256, 0, 256};
-      if (scale_lane_one && n == 1) begin
-        model_ffe[n] = '{0, 64};
-        model_thresholds[n] = '{-1024, 0, 1024};
-      end
+      model_ffe[n] = lane_ffe[n];
+      model_timing[n] = lane_timing[n];
+      model_thresholds[n] = lane_thresholds[n];
       model_start(n);
       stream_on[n] = 1'b1;
     end
   endtask
 
   int realigns_after_bring_up = 0;
+
+  // equalizer, timing taps and thresholds of a lane where they differ from the reset values
+  task automatic write_lane_settings(input int lane);
+    if (lane_ffe[lane][0] != 0 || lane_ffe[lane][1] != 16)
+      write_ok(lane_register(lane, FFE_COEF), {16'h0, 8'(lane_ffe[lane][1]), 8'(lane_ffe[lane][0])});
+    if (lane_timing[lane][0] != -2 || lane_timing[lane][1] != 18 || lane_timing[lane][2] != 18)
+      write_ok(lane_register(lane, TIMING_COEF), {10'h0, 6'(lane_timing[lane][2]), 2'b00, 6'(lane_timing[lane][1]), 2'b00,
+                                                  6'(lane_timing[lane][0])});
+    if (lane_thresholds[lane][0] != -256 || lane_thresholds[lane][1] != 0 || lane_thresholds[lane][2] != 256) begin
+      write_ok(lane_register(lane, SLICE_LOW_MID), {16'(lane_thresholds[lane][1]), 16'(lane_thresholds[lane][0])});
+      write_ok(lane_register(lane, SLICE_HIGH), {16'h0, 16'(lane_thresholds[lane][2])});
+    end
+  endtask
 
   // resets, marker spacing, streams
   task automatic bring_up(input longint lags[LANES]);
@@ -682,10 +711,9 @@ module edasich_cdr_tb;
     core_quiet = 1'b0;
     for (int n = 0; n < LANES; n++)
       write_ok(lane_register(n, MARKER_CONFIG), 32'h0003_0000 | spacing);
+    for (int n = 0; n < LANES; n++)
+      write_lane_settings(n);
     if (scale_lane_one) begin
-      write_ok(lane_register(1, FFE_COEF), 32'h0000_4000);
-      write_ok(lane_register(1, SLICE_LOW_MID), 32'h0000_FC00);
-      write_ok(lane_register(1, SLICE_HIGH), 32'h0000_0400);
       write_ok(lane_register(1, HISTOGRAM_CONFIG), 32'h0000_0407);
       write_ok(lane_register(2, HISTOGRAM_CONFIG), 32'h0000_0009);
     end
@@ -738,6 +766,9 @@ module edasich_cdr_tb;
       read_ok(lane_register(n, STATUS), data);
       if (data[1] != 1'b1 || int'(data[12:8]) != expected_offset(n))
         fail($sformatf("lane %0d STATUS %h, expected aligner locked at offset %0d", n, data, expected_offset(n)));
+      // the core side empties the elastic buffer faster than the lane fills it
+      if (data[2] != 1'b0)
+        fail($sformatf("lane %0d STATUS %h: elastic-buffer overflow with both clocks running", n, data));
     end
   endtask
 
@@ -765,6 +796,57 @@ module edasich_cdr_tb;
              out_checked, tolerated_words, out_restarts, ahb_transfers);
   endtask
 
+  // A PHASE read is one snapshot of freq and phase_code, taken when the lane performs the access.
+  // The lane registers phase at edge 7 and freq at edge 6 of a word, so a read at lane edge e
+  // returns the code of word e - 9 and the frequency of word e - 8. The acknowledge then passes
+  // the bridge's two synchronizer flops, so that edge lies at least two hclk cycles before the
+  // transfer completes.
+  task automatic check_phase_read(input int lane);
+    logic [31:0] data;
+    real start;
+    real access_time;
+    bit found;
+    longint newest;
+    start = $realtime;
+    read_ok(lane_register(lane, 12), data);
+    found = 1'b0;
+    newest = lane_edge[lane] - 9;
+    for (longint word = newest; word > newest - MODEL_RING + 2 && word >= model_first[lane]; word--) begin
+      access_time = edge_time[lane][int'((word + 9) % EDGE_RING)];
+      if (access_time >= start && access_time <= ahb_done_time - 2.0 * HCLK_PERIOD &&
+          model_code[lane][int'(word % MODEL_RING)] == int'(data[7:0]) &&
+          24'(model_freq_after[lane][int'((word + 1) % MODEL_RING)]) == data[31:8])
+        found = 1'b1;
+    end
+    if (!model_on[lane])
+      fail($sformatf("lane %0d PHASE read with the loop model off", lane));
+    else if (!found)
+      fail($sformatf("lane %0d PHASE %h is no snapshot of the loop model taken before the acknowledge could return",
+                     lane, data));
+  endtask
+
+  // With the reset equalizer y = 16x and the reset shift of 2, a sample x lands in bin 128 + 4x.
+  // x is one of the levels -24, -8, 8 and 24 plus noise of -3 to 3, so exactly those bins count.
+  task automatic check_noise_bins(input int lane);
+    logic [31:0] count;
+    int offset;
+    bit allowed;
+    longint total;
+    total = 0;
+    for (int x = -28; x <= 28; x++) begin
+      offset = (x + 32) % 16 - 8;
+      allowed = (offset >= -3 && offset <= 3);
+      read_ok(histogram_bin(lane, 128 + 4 * x), count);
+      total += count;
+      if (allowed && count == 0)
+        fail($sformatf("lane %0d bin %0d (sample %0d) is empty", lane, 128 + 4 * x, x));
+      if (!allowed && count != 0)
+        fail($sformatf("lane %0d bin %0d (sample %0d, off every level by more than the noise) holds %0d", lane,
+                       128 + 4 * x, x, count));
+    end
+    $display("lane %0d: %0d samples in the bins of the noisy levels", lane, total);
+  endtask
+
   // runs
 
   longint small_skew[LANES] = '{0, 37, 90, 5, 141, 70, 203, 118};
@@ -773,8 +855,15 @@ module edasich_cdr_tb;
     logic [31:0] data;
     bit error;
     real gbps;
-    // ADC noise on every lane varies the products behind the votes
+    // ADC noise on every lane varies the products behind the votes. Lane 1 slices just above
+    // each level's noise band and lane 2 just below the outer ones, so that an error of a few
+    // LSB in y changes a decision; lane 1's timing taps are negative in their larger multiples.
+    // Zero samples must still decide +1, or the threshold write itself makes a vote that the
+    // loop model does not see.
     noisy_lanes = '1;
+    lane_thresholds[1] = '{-328, -72, 184};
+    lane_thresholds[2] = '{-184, 0, 328};
+    lane_timing[1] = '{5, -13, -7};
     bring_up(small_skew);
 
     // slave responses and top registers
@@ -810,6 +899,10 @@ module edasich_cdr_tb;
       $display("throughput window: frames %0d to %0d, %0.3f ns", marker_frame_first, marker_frame_last,
                marker_time_last - marker_time_first);
     end
+    check_noise_bins(2);
+    for (int round = 0; round < 2; round++)
+      for (int lane = 0; lane < LANES; lane++)
+        check_phase_read(lane);
     report("workload");
   endtask
 
@@ -965,6 +1058,21 @@ module edasich_cdr_tb;
     close_window("the stopped lane 3 reset");
     check_lanes_locked();
     check_block(-1, 8'h00, 8'h08);
+
+    // a write that completed before the reset is not performed again after it
+    write_ok(lane_register(1, HISTOGRAM_CONFIG), 32'h0000_0208);
+    open_window();
+    @(negedge lane_clk[1]);
+    lane_rst_n[1] = 1'b0;
+    hclk_cycles(8);
+    lane_rst_n[1] = 1'b1;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb(1'b0, lane_register(1, HISTOGRAM_CONFIG), 32'h0, data, error);
+      if (!error)
+        break;
+    end
+    if (error || data != 32'h0000_020C)
+      fail($sformatf("lane 1 HISTOGRAM_CONFIG %h (error %b) after its reset, the reset value is 0000020c", data, error));
     report("lane_reset");
   endtask
 
@@ -1156,9 +1264,12 @@ module edasich_cdr_tb;
     logic [31:0] counts[4];
     logic [31:0] frozen[4];
     int level_bins[4] = '{32, 96, 160, 224};
+    longint lock_edge;
     longint total;
     real clear_start;
     scale_lane_one = 1'b1;
+    lane_ffe[1] = '{0, 64};
+    lane_thresholds[1] = '{-1024, 0, 1024};
     // lane 6 misses its second marker in ACQUIRE and locks two markers later
     damaged_lane = 6;
     damaged_frame = 128;
@@ -1205,6 +1316,12 @@ module edasich_cdr_tb;
     end
     if (data[9] != 1'b0)
       fail("histogram clear of lane 1 never finished");
+    for (int i = 0; i < 4; i++) begin
+      if (data[15:8] != 8'h00)
+        fail($sformatf("HISTOGRAM_CONTROL %h: a clear shown running that nobody requested", data));
+      hclk_cycles(i);
+      read_ok(HISTOGRAM_CONTROL, data);
+    end
     total = 0;
     for (int b = 0; b < 4; b++) begin
       read_ok(histogram_bin(1, level_bins[b]), counts[b]);
@@ -1248,8 +1365,11 @@ module edasich_cdr_tb;
         if (counts[b] < total / 8 || total == 0)
           fail($sformatf("lane %0d bin %0d holds %0d of %0d samples", lane, level_bins[b], counts[b], total));
     end
-    read_ok(histogram_bin(0, 96), data);
-    read_ok(histogram_bin(7, 96), data);
+    // the two noisy lanes see the same distribution over the same time
+    read_ok(histogram_bin(0, 96), counts[0]);
+    read_ok(histogram_bin(7, 96), counts[1]);
+    if (counts[0] == 0 || counts[1] == 0 || counts[0] > 3 * counts[1] || counts[1] > 3 * counts[0])
+      fail($sformatf("bin 96 holds %0d in lane 0 and %0d in lane 7", counts[0], counts[1]));
 
     // without a shift the outer levels clamp into the end bins
     read_ok(histogram_bin(2, 0), counts[0]);
@@ -1257,6 +1377,12 @@ module edasich_cdr_tb;
     read_ok(histogram_bin(2, 128), counts[2]);
     if (counts[0] < 50 || counts[1] < 50 || counts[2] != 0)
       fail($sformatf("lane 2 without shift: bins 0, 255, 128 hold %0d, %0d, %0d", counts[0], counts[1], counts[2]));
+
+    // Lock indicator: with the highest threshold every window passes, so three windows after the
+    // write each lane reads locked, also while hold or manual is set
+    for (int lane = 0; lane < LANES; lane++)
+      write_ok(lane_register(lane, 1), 32'h00FF_070E);
+    lock_edge = lane_edge[0] + 4 * 256 + 16;
 
     // loop registers and the manual code at the phase_code port
     write_ok(lane_register(3, CONTROL), 32'h0000_0001);
@@ -1274,6 +1400,15 @@ module edasich_cdr_tb;
       fail($sformatf("lane7_phase_code %h with manual code 5A", phase_code[7]));
     expect_read(lane_register(7, 12), 32'h0000_00FF, 32'h0000_005A, "lane 7 PHASE in manual mode");
     write_ok(lane_register(7, CONTROL), 32'h0000_0000);
+    wait (lane_edge[0] >= lock_edge);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_ok(lane_register(lane, 13), data);
+      if (data[9:8] != 2'd3)
+        fail($sformatf("lane %0d VOTES %h: lock_count should be 3 with a lock threshold of 255", lane, data));
+      read_ok(lane_register(lane, STATUS), data);
+      if (data[0] != 1'b1)
+        fail($sformatf("lane %0d STATUS %h: loop_locked should be 1 with a lock threshold of 255", lane, data));
+    end
     // lane 6's late lock overflowed the others during bring-up
     check_block(0, 8'h00, 8'h00);
     report("histogram");
@@ -1318,6 +1453,27 @@ module edasich_cdr_tb;
     write_ok(DESKEW_CONTROL, 32'h0000_0001);
     wait_aligned(1500);
     core_cycles(200);
+
+    // Lane 2 sends the marker in every word, so candidate (offset + s) % 24 holds the marker
+    // rotated by s symbols. Written as the marker, each rotation must lock the aligner at that
+    // candidate. The deskew cannot follow lane 2 any more.
+    tolerant_lanes = 8'h04;
+    open_window();
+    write_ok(lane_register(2, MARKER_CONFIG), 32'h0000_0002);
+    marker_stream[2] = 1'b1;
+    for (int rotation = 0; rotation < 24; rotation++) begin
+      logic [95:0] doubled;
+      logic [47:0] pattern;
+      doubled = {MARKER, MARKER} >> (2 * rotation);
+      pattern = doubled[47:0];
+      write_ok(lane_register(2, MARKER_LOW), pattern[31:0]);
+      write_ok(lane_register(2, MARKER_HIGH), {16'h0, pattern[47:32]});
+      hclk_cycles(6);
+      read_ok(lane_register(2, STATUS), data);
+      if (data[1] != 1'b1 || int'(data[12:8]) != (expected_offset(2) + rotation) % 24)
+        fail($sformatf("lane 2 STATUS %h with the marker rotated by %0d, expected locked at offset %0d", data, rotation,
+                       (expected_offset(2) + rotation) % 24));
+    end
     report("relock");
   endtask
 
@@ -1336,6 +1492,10 @@ module edasich_cdr_tb;
       stream_time[n] = 0.0;
       lane_lag[n] = 0;
       adc_data[n] = '0;
+      marker_stream[n] = 1'b0;
+      lane_ffe[n] = '{0, 16};
+      lane_timing[n] = '{-2, 18, 18};
+      lane_thresholds[n] = '{-256, 0, 256};
     end
     $display("edasich_cdr_tb: test %s", test_name);
     case (test_name)
