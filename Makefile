@@ -9,8 +9,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := flow
 
-# OpenROAD results repeat exactly only at a fixed thread count.
+# OpenROAD results repeat exactly only at a fixed thread count. Detailed routing takes most of
+# a run and gets more threads.
 export THREADS := 6
+ROUTE_THREADS := 12
 
 OPENROAD := openroad -exit -no_splash -no_init -threads $(THREADS)
 rtl_of = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -115,7 +117,8 @@ build/%/5_1_global_route.odb: build/%/4_cts.odb flow/global_route.tcl flow/repor
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
 build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_route.tcl
+	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
+		-log $(@:.odb=.log) flow/detail_route.tcl
 
 build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl flow/report.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
@@ -178,16 +181,16 @@ clean_top:
 # Each step fails the run on its own; signoff exits 0 on PARTIAL and OPEN, 1 on FAIL.
 .PHONY: ci test_model function_lane function_top early_lane early_top
 
-ci: test_model function_lane function_top early_lane early_top check_floorplan check_floorplan_fails
+ci: test_model function_lane function_top four_state four_state_fails early_lane early_top check_floorplan check_floorplan_fails
 
 test_model:
 	cd model && python3 -m pytest -q
 
 function_lane:
-	signoff run signoff/cdr_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_cdr_lane -j 8
+	signoff run signoff/cdr_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cdr_lane -j 8
 
 function_top:
-	signoff run signoff/edasich_cdr.toml --only lock,design,bench,mutants --out build/signoff/ci_edasich_cdr -j 8
+	signoff run signoff/edasich_cdr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_edasich_cdr -j 8
 
 early_lane: $(LANE)/3_place.odb
 	signoff run signoff/cdr_lane.toml --early $< --out build/signoff/ci_cdr_lane_early -j 8

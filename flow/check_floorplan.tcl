@@ -135,38 +135,39 @@ foreach macro $macros {
 check macro-orientation [expr {[llength $wrong] == 0}] \
     [string trim "[expr {$srams - [llength $wrong]}] of $srams SRAMs face their logic $wrong"]
 
-# Scan readiness
-# Every flip-flop must have a scan twin (SDFH for DFFHQN, SDFL for DFFLQN) in the library.
-# The reset synchronizers' DFFASRHQNx1 stay out of the chains by design.
-set flops 0
-set synchronizer_flops 0
+# Scan cells
+# Every register is a scan cell with its scan input connected and its enable on scan_en, except
+# the synchronizer stages and the reset synchronizers' DFFASRHQNx1, which stay out of the chains.
+# The chains themselves are traced and shifted by the scan shift simulation.
 set scan_flops 0
-set no_twin {}
+set synchronizer_flops 0
+set reset_flops 0
+set plain {}
+set unstitched {}
+set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match DFFASRHQN* $name]} {
-        incr synchronizer_flops
-        continue
-    }
-    if {[string match SDF* $name]} {
+        incr reset_flops
+    } elseif {[string match SDF* $name]} {
         incr scan_flops
-        continue
-    }
-    if {![regexp {^DFF([HL])QN(x\d+)(_.*)$} $name -> edge drive suffix]} {
-        if {[string match DFF* $name] || [string match ASYNC* $name]} {
-            lappend no_twin $name
+        set si [[$inst findITerm SI] getNet]
+        set se [[$inst findITerm SE] getNet]
+        if {$si eq "NULL" || $se eq "NULL"} {
+            lappend unstitched [$inst getName]
         }
-        continue
-    }
-    incr flops
-    if {[$db findMaster SDF$edge$drive$suffix] eq "NULL"} {
-        lappend no_twin $name
+    } elseif {[string match DFF* $name] || [string match ASYNC* $name]} {
+        if {[regexp {stage[12]_reg} [$inst getName]]} {
+            incr synchronizer_flops
+        } else {
+            lappend plain [$inst getName]
+        }
     }
 }
-check scan-ready-flops [expr {[llength $no_twin] == 0}] \
-    [string trim "$flops flops with a scan twin, $synchronizer_flops in reset synchronizers, [llength $no_twin] without [lsort -unique $no_twin]"]
-check scan-chains [expr {$scan_flops == 0}] \
-    "$scan_flops flops in scan chains: chains are not stitched yet"
+check scan-cells [expr {[llength $plain] == 0}] \
+    [string trim "$scan_flops scan cells, $synchronizer_flops synchronizer stages, $reset_flops in reset synchronizers, [llength $plain] plain registers [lrange $plain 0 4]"]
+check scan-stitched [expr {[llength $unstitched] == 0 && $scan_flops > 0}] \
+    [string trim "[expr {$scan_flops - [llength $unstitched]}] of $scan_flops scan cells with scan input and enable connected [lrange $unstitched 0 4]"]
 
 # Routing layers
 # Signals stay at or below the level's top layer; above it only supply straps.

@@ -6,6 +6,8 @@ source $platform/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um; the trees are routed on M5 and M6.
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_DIR)/clock_procs.tcl
+
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
 # registers. Their clock pins leave the net for the build and are then joined to the nearest
@@ -22,39 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Without level balancing the registers behind clock gates came out up to 120 ps ahead of the
-# rest of lane_clk.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -balance_levels
-
-# Leaf nets of the register tree: nets below the root, through the tree's buffers, that clock
-# plain (ungated) registers.
-proc leaf_nets {root_net} {
-    set leaves {}
-    set pending [list $root_net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set has_register 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match BUF* $master]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-                set has_register 1
-            }
-        }
-        if {$has_register} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # Each SRAM joins the leaf net that gives it the earliest estimated arrival: the leaf driver's
 # own arrival plus 1 ps for each micron to the pin.
@@ -94,247 +66,14 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gate balance
-# The tree builder drives the clock gates from a tree of their own, and the registers behind
-# a gate came out about 35 ps ahead of the ungated ones. Buffers ahead of each gate's clock
-# pin bring the mean of its registers to the median of the ungated registers of its clock.
-proc tree_registers {net} {
-    set registers {}
-    set gates {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            switch -glob [[$inst getMaster] getName] {
-                BUF* {
-                    set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} {
-                        lappend pending $output
-                    }
-                }
-                ICG* { lappend gates $inst }
-                SDF* - DFF* { lappend registers [$inst getName]/CLK }
-            }
-        }
-    }
-    return [list $registers $gates]
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-set delay_count 0
-foreach clock [all_clocks] {
-    if {[get_property $clock is_virtual]} continue
-    set port_net [[[ord::get_db_block] findBTerm [get_name [get_property $clock sources]]] getNet]
-    lassign [tree_registers $port_net] plain gates
-    if {[llength $gates] == 0 || [llength $plain] == 0} continue
-    set arrivals [lsort -real [lmap pin $plain {get_property [get_pins $pin] arrival_max_rise}]]
-    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set added 0
-        foreach gate $gates {
-            set gated [lindex [tree_registers [[$gate findITerm GCLK] getNet]] 0]
-            if {[llength $gated] == 0} continue
-            set deficit [expr {$target - [mean_arrival $gated]}]
-            set count [expr {int(round($deficit / $clock_delay_step))}]
-            lassign [$gate getLocation] x y
-            for {set index 0} {$index < $count} {incr index} {
-                incr delay_count
-                insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
-                    -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-                incr added
-            }
-        }
-        puts [format "%s: median of ungated registers %.1f ps, %d delay buffers added in pass %d" \
-            [get_name $clock] $target $added $pass]
-        if {$added == 0} break
-        estimate_parasitics -placement
-    }
-}
-# Port register groups
-# Registers on port paths must lie within 30 ps of their clock's mean arrival. Each one that is
-# further out moves to the leaf net within reach whose registers arrive nearest the mean, and
-# one still early takes delay buffers ahead of its clock pin.
-proc net_arrival {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            lappend pins [[$iterm getInst] getName]/CLK
-        }
-    }
-    if {[llength $pins] == 0} {
-        return ""
-    }
-    return [mean_arrival $pins]
-}
-
-# Registers are found by walking the netlist from the ports through combinational cells.
-proc is_register {inst} {
-    return [string match {[SD][DF]F*} [[$inst getMaster] getName]]
-}
-
-set port_registers {}
-set block [ord::get_db_block]
-foreach pattern $port_register_inputs {
-    foreach port [get_ports $pattern] {
-        set pending [list [[$block findBTerm [get_name $port]] getNet]]
-        set seen {}
-        while {[llength $pending] > 0} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {[is_register $inst]} {
-                    dict set port_registers [$inst getName] $inst
-                } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} {
-                            lappend pending [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-    }
-}
-foreach pattern $port_register_outputs {
-    foreach port [get_ports $pattern] {
-        set pending [list [[$block findBTerm [get_name $port]] getNet]]
-        set seen {}
-        while {[llength $pending] > 0} {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set inst [$driver getInst]
-            if {[is_register $inst]} {
-                dict set port_registers [$inst getName] $inst
-            } elseif {![[$inst getMaster] isBlock]} {
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal]} {
-                        lappend pending [$input getNet]
-                    }
-                }
-            }
-        }
-    }
-}
-puts "registers on port paths: [dict size $port_registers]"
-
-foreach clock [all_clocks] {
-    if {[get_property $clock is_virtual]} continue
-    set port_net [[[ord::get_db_block] findBTerm [get_name [get_property $clock sources]]] getNet]
-    lassign [tree_registers $port_net] plain gates
-    set all_registers $plain
-    foreach gate $gates {
-        lappend all_registers {*}[lindex [tree_registers [[$gate findITerm GCLK] getNet]] 0]
-    }
-    if {[llength $all_registers] == 0} continue
-    set mean [mean_arrival $all_registers]
-    set leaves {}
-    set leaf_names {}
-    foreach net [leaf_nets $port_net] {
-        set arrival [net_arrival $net]
-        if {$arrival ne ""} {
-            lappend leaves [list $net $arrival]
-            dict set leaf_names [$net getName] 1
-        }
-    }
-    set moved 0
-    set delayed 0
-    dict for {name inst} $port_registers {
-        set clock_iterm [$inst findITerm CLK]
-        set current_net [$clock_iterm getNet]
-        if {[lsearch -exact $all_registers $name/CLK] < 0} continue
-        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-        if {abs($arrival - $mean) <= $port_register_window} continue
-        lassign [$inst getLocation] x y
-        set best ""
-        set best_error [expr {abs($arrival - $mean)}]
-        foreach leaf $leaves {
-            lassign $leaf net leaf_arrival
-            set driver [[$net getFirstOutput] getInst]
-            lassign [$driver getLocation] driver_x driver_y
-            if {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 > $port_register_reach} continue
-            set error [expr {abs($leaf_arrival - $mean)}]
-            if {$error < $best_error - 5} {
-                set best $net
-                set best_error $error
-            }
-        }
-        # Registers behind a clock gate stay on it.
-        if {$best ne "" && [dict exists $leaf_names [$current_net getName]]} {
-            $clock_iterm disconnect
-            $clock_iterm connect $best
-            incr moved
-        }
-    }
-    estimate_parasitics -placement
-    dict for {name inst} $port_registers {
-        if {[lsearch -exact $all_registers $name/CLK] < 0} continue
-        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-        set count [expr {int(round(($mean - $arrival - $port_register_window / 2.0) / $clock_delay_step))}]
-        lassign [$inst getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            incr delay_count
-            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/CLK] \
-                -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-            incr delayed
-        }
-    }
-    estimate_parasitics -placement
-    puts [format "%s: mean arrival %.1f ps, %d port registers moved to other leaves, %d delay buffers" \
-        [get_name $clock] $mean $moved $delayed]
-}
+balance_clock_gates clock_delay {estimate_parasitics -placement}
+balance_port_registers port_delay {estimate_parasitics -placement}
 report_clock_latency
 
 # Repair after the tree
 repair_design
 repair_timing -setup -repair_tns 100
-# Hold repair may use the platform's delay cells, which the other repairs must not take. The
-# buffer trees of the inputs with the tightest setup budget stay untouched, so that a hold buffer
-# goes on the branch that needs it instead of on the shared trunk.
-set protected_nets {}
-foreach port [get_ports -quiet $hold_protected_inputs] {
-    set pending [list [[[ord::get_db_block] findBTerm [get_name $port]] getNet]]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend protected_nets [get_nets [$net getName]]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-    }
-}
-if {[llength $protected_nets] > 0} {
-    set_dont_touch $protected_nets
-}
-unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells $hold_delay_cells]
-if {[llength $protected_nets] > 0} {
-    unset_dont_touch $protected_nets
-}
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -18,6 +18,7 @@ module cdr_lane_tb;
   localparam logic [5:0] REG_FFE_COEF = 6'h02;
   localparam logic [5:0] REG_TIMING_COEF = 6'h03;
   localparam logic [5:0] REG_SLICE_HIGH = 6'h06;
+  localparam logic [5:0] REG_MARKER_LOW = 6'h07;
   localparam logic [5:0] REG_MARKER_CONFIG = 6'h09;
   localparam logic [5:0] REG_HISTOGRAM_CONFIG = 6'h0A;
   localparam logic [5:0] REG_STATUS = 6'h0B;
@@ -1446,6 +1447,55 @@ module cdr_lane_tb;
       fail("reg_ack should be high after an odd number of accesses");
   endtask
 
+  int reads_across_reset = 0;
+
+  // A read whose acknowledge reaches the host no later than the lane's reset flag gets OKAY with
+  // the value read before the reset, so reg_rdata must hold until the host has sampled it. With a
+  // delay of 0 the reset follows the acknowledge toggle at once, in the same lane cycle.
+  task automatic read_across_lane_reset(input logic [31:0] value, input int delay_cycles);
+    logic [31:0] data;
+    int status;
+    realtime reset_time;
+    realtime sample_time;
+
+    write_register(REG_MARKER_LOW, value);
+    read_register(REG_CONTROL, data);
+    fork
+      begin
+        lane_access(1'b0, REG_MARKER_LOW, 32'h0, data, status);
+        sample_time = $realtime;
+      end
+      begin
+        @(reg_ack);
+        if (delay_cycles > 0) begin
+          lane_cycles(delay_cycles);
+          #0.1;
+        end
+        lane_reset_expected = 1'b1;
+        lane_rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join
+    reads_across_reset++;
+    if (reset_time >= sample_time)
+      fail($sformatf("read data sampled at %0.3f ns, before the lane reset at %0.3f ns", sample_time, reset_time));
+    if (status != 0)
+      fail($sformatf("read with the lane reset %0d cycles after its acknowledge ended with status %0d", delay_cycles,
+                     status));
+    else if (data != value)
+      fail($sformatf("read with the lane reset %0d cycles after its acknowledge returned %h, the register held %h",
+                     delay_cycles, data, value));
+
+    lane_cycles(12);
+    @(negedge lane_clk);
+    lane_rst_n = 1'b1;
+    model_lock_exact = 1'b0;
+    shadow_reset();
+    lane_cycles(3);
+    lane_reset_expected = 1'b0;
+    expect_register(REG_MARKER_LOW, 32'hFFFF_FFFF, DEFAULT_MARKER[31:0], "MARKER_LOW after the lane reset");
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] data;
     bring_up_analog(64);
@@ -1673,6 +1723,12 @@ module cdr_lane_tb;
     write_register(REG_CONTROL, 32'hFFFF_FFFF);
     expect_register(REG_CONTROL, 32'hFFFF_FFFF, masks[0], "CONTROL written");
 
+    // reads in flight at a lane reset
+    read_across_lane_reset(32'hC3A5_1E69, 0);
+    read_across_lane_reset(32'h6D0B_F284, 1);
+    read_across_lane_reset(32'h1F2E_3D4C, 2);
+    read_across_lane_reset(32'h8B7A_6958, 3);
+
     // manual code
     write_register(REG_CONTROL, 32'h0000_A702);
     lane_cycles(4);
@@ -1776,7 +1832,8 @@ module cdr_lane_tb;
       fail($sformatf("SLICE_HIGH %h after a write cut by host reset", data));
     write_register(REG_SLICE_HIGH, 32'h0000_0100);
     expect_register(REG_SLICE_HIGH, 32'hFFFF_FFFF, 32'h0000_0100, "write after host reset");
-    $display("registers: %0d accesses, %0d entries", accesses, rx_count);
+    $display("registers: %0d accesses, %0d entries, %0d reads across a lane reset", accesses, rx_count,
+             reads_across_reset);
   endtask
 
   // main
