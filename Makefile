@@ -120,7 +120,11 @@ build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl
 	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
 		-log $(@:.odb=.log) flow/detail_route.tcl
 
-build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl flow/report.tcl
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/clock_procs.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco.tcl
+
+build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl flow/report.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 # GDS from the final DEF and the kit's cell layouts
@@ -178,7 +182,8 @@ clean_top:
 	rm -rf $(TOP)
 
 # Continuous integration
-# Each step fails the run on its own; signoff exits 0 on PARTIAL and OPEN, 1 on FAIL.
+# Each step fails the run on its own; signoff exits 0 on PARTIAL and OPEN, 1 on FAIL. CI places the
+# top against views of the placed partition (LANE_VIEWS=3_place), so it never routes.
 .PHONY: ci test_model function_lane function_top early_lane early_top
 
 ci: test_model function_lane function_top four_state four_state_fails early_lane early_top check_floorplan check_floorplan_fails
@@ -195,16 +200,44 @@ function_top:
 early_lane: $(LANE)/3_place.odb
 	signoff run signoff/cdr_lane.toml --early $< --out build/signoff/ci_cdr_lane_early -j 8
 
-early_top: $(TOP)/6_final.gds
+early_top: $(TOP)/3_place.odb
 	signoff run signoff/edasich_cdr.toml --early $(TOP)/3_place.odb --out build/signoff/ci_edasich_cdr_early -j 8
 
-# Layout pictures in doc/images, made from the placed databases
+# Sign-off of both levels and the own checks, from whatever the build holds; run it as
+# 'make -k signoff' from a clean checkout to rebuild everything first. The top's run needs the
+# partition's, since its levels check reads that report.
+.PHONY: signoff signoff_lane signoff_top handoff
+
+signoff: signoff_lane signoff_top reports scan_shift shift_hold four_state check_floorplan
+
+signoff_lane: $(LANE)/6_final.gds
+	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8
+
+signoff_top: $(TOP)/6_final.gds signoff/edasich_cdr_bumps.toml | signoff_lane
+	signoff run signoff/edasich_cdr.toml --out build/signoff/edasich_cdr -j 8
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+
+handoff: $(LANE)/6_final.gds $(TOP)/6_final.gds views
+	mkdir -p $(HANDOFF)/cdr_lane $(HANDOFF)/edasich_cdr
+	cp $(LANE)/6_final.gds $(HANDOFF)/cdr_lane/cdr_lane.gds
+	cp $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib $(HANDOFF)/cdr_lane/
+	cp $(LANE)/6_final.v $(HANDOFF)/cdr_lane/cdr_lane.v
+	cp $(LANE)/6_final_slow.spef $(HANDOFF)/cdr_lane/cdr_lane.spef
+	cp constraints/cdr_lane*.sdc $(HANDOFF)/cdr_lane/
+	cp $(TOP)/6_final.gds $(HANDOFF)/edasich_cdr/edasich_cdr.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/edasich_cdr/edasich_cdr.v
+	cp $(TOP)/6_final_slow.spef $(HANDOFF)/edasich_cdr/edasich_cdr.spef
+	cp constraints/edasich_cdr*.sdc $(HANDOFF)/edasich_cdr/
+
+# Layout pictures in doc/images, drawn by KLayout from the final GDS of each level
 .PHONY: pictures
-pictures: $(LANE)/3_place.odb $(TOP)/3_place.odb
-	INPUT=$(LANE)/3_place.odb OUTPUT=$(LANE)/cells.txt $(OPENROAD) flow/dump_cells.tcl
-	python3 flow/layout_picture.py $(LANE)/cells.txt doc/images/cdr_lane_placed.png --height 400
-	INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/cells.txt $(OPENROAD) flow/dump_cells.tcl
-	python3 flow/layout_picture.py $(TOP)/cells.txt doc/images/edasich_cdr_placed.png --height 700
+pictures: $(LANE)/6_final.gds $(TOP)/6_final.gds
+	klayout -zz -r flow/gds_picture.py -rd gds=$(LANE)/6_final.gds \
+		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/cdr_lane_routed.png -rd height=400
+	klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds \
+		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/edasich_cdr_routed.png -rd height=900
 
 # Own checks and reports
 include $(wildcard mk/*.mk)

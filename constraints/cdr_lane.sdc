@@ -112,10 +112,12 @@ set_output_delay -min 0 {*}$lane_tester $lane_chain_outputs
 # period that is not asynchronous to the others. scan_en is left free in the flow and in sign-off
 # shift mode, so that the gated registers get a shift clock and their shift paths are timed and
 # repaired; the flow bounds it to 2000 ps, since it never switches at the functional rate.
-# Functional mode holds it at 0.
-create_clock -name scan_clk -period 5000
-set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
-set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
+# Functional mode holds it at 0 and has no scan clock.
+if {![info exists scan_shift] || $scan_shift} {
+    create_clock -name scan_clk -period 5000
+    set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
+    set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
+}
 if {![info exists scan_shift]} {
     set_max_delay 2000 -from [get_ports scan_en]
 }

@@ -128,10 +128,13 @@ set_output_delay -min 0 {*}$tester [scan_ports out 32]
 # period that is not asynchronous to the others. scan_en is left free in the flow and in sign-off
 # shift mode, so that the gated registers get a shift clock and their shift paths are timed and
 # repaired; the flow bounds it to 3000 ps, since it never switches at the functional rate, of
-# which each partition's own bound takes 2000 ps. Functional mode holds it at 0.
-create_clock -name scan_clk -period 5000
-set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
-set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
+# which each partition's own bound takes 2000 ps. Functional mode holds it at 0 and has no scan
+# clock.
+if {![info exists scan_shift] || $scan_shift} {
+    create_clock -name scan_clk -period 5000
+    set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
+    set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
+}
 if {![info exists scan_shift]} {
     set_max_delay 3000 -from [get_ports scan_en]
 }

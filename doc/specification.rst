@@ -803,21 +803,22 @@ The first estimate is about 4,300 scan registers (2,160 of them filter product r
 fewer with carry-save pairs) at 0.365 um2 and 168 multipliers, about 4,400 um2 of cells at synthesis
 and about 4,600 um2 after scan, trees and repair. At 58% utilization that needs 7,940 um2, so about
 126 x 63 um. The outline is set from the first placement at the chosen ``FFE_TAPS``, utilization is
-measured on the placed design, and the pitch and die follow from the outline. With two taps the
-first placement (run L5) gave 3,953 um2 of cells and taps over a core 117.2 um wide and 58.05 um high
-(215 rows), 58.1% utilization, in a die of 118.26 x 59.13 um. At this stage the loop filter's flops
-were placed at the north-east rather than near the west edge; the ``phase_code`` path still has
-slack, and the clock tree stage decides whether it needs a placement region.
+measured on the placed design, and the pitch and die follow from the outline. With two taps and
+scan cells the placement (run L7) gives 4,229 um2 of cells and taps over a core 122.6 um wide and
+60.75 um high (225 rows), 56.8% utilization, which the clock trees and hold repair take to 58.5%,
+in a die of 123.66 x 61.83 um (7,646 um2). The loop filter's flops are placed at the north-east
+rather than near the west edge; the ``phase_code`` path still has slack, so it has no placement
+region.
 
 Top
 ---
 
 The top was planned at about 180 x 570 um for partitions of 126 x 63 um. With the placed two-tap
-partition the die is 167.6 x 509.8 um (run T7). The eight partitions stack on the west edge, lane 0
-at the south, at a pitch of 60.48 um, which is 14 of the partition's 4.32 um M6 strap pitches, so
-that the top's M8 straps meet every partition's supply straps alike. That leaves channels of 1.35 um
-between partitions, well within the 12 um limit, since no top signal runs between them. A 21.6 um
-AHB band sits at the north end and 4.32 um at the south. From west to east each row holds the partition (126 um), a 6 um strip for the bridge's
+partition the die is 173.2 x 544.3 um (94,290 um2, run T8). The eight partitions stack on the west
+edge, lane 0 at the south, at a pitch of 64.8 um, which is 15 of the partition's 4.32 um M6 strap
+pitches, so that the top's M8 straps meet every partition's supply straps alike. That leaves
+channels of 2.97 um between partitions, well within the 12 um limit, since no top signal runs between them. A 21.6 um
+AHB band sits at the north end and 4.32 um at the south. From west to east each row holds the partition (124 um), a 6 um strip for the bridge's
 first synchronizer stages, the deskew SRAM (8.36 x 28 um, orientation R0 so its pins face west to the
 partition), the histogram SRAM (8.36 x 42 um, mirrored to MY so its pins face east), about 24 um of
 row logic and the east edge with the row's 48 bits of ``fec_data``. The AHB pins are on the north
@@ -828,20 +829,34 @@ Nothing of the top crosses a partition horizontally.
 Clock trees
 -----------
 
-``core_clk`` enters at the middle of the east edge. A balanced trunk runs north and south in the
-row-slice region and branches west in each row to the two SRAMs' clock pins, the row's registers and
-the partition's ``core_clk`` pin. The budget is 590 ps from the top pin to every register and SRAM,
-partitions included, with 100 ps of skew. We give the partition 120 ps of it, since its core registers
-sit at its east edge, and the top 470 ps to the partition pin. The FEC output registers, ``fec_valid``
-and the ``fec_ready`` captures of all eight rows form one tightly balanced group on a spine along the
-east edge, because registers on port paths must lie within 30 ps of their clock's mean arrival. The
-eight rows span about 500 um, and a tree with 100 ps of skew would put the end rows 50 ps out.
+``core_clk`` enters at the middle of the east edge. The budget is 590 ps from the top pin to every
+register and SRAM, partitions included, with 100 ps of skew. We give the partition 120 ps of it,
+since its core registers sit at its east edge, and the top 470 ps to the partition pin. Registers on
+port paths must lie within 30 ps of their clock's mean arrival, so the FEC output registers,
+``fec_valid`` and the ``fec_ready`` captures of all eight rows, and likewise the AHB registers and
+each partition's ADC and ``phase_code`` registers, must sit near the middle of their clock's spread.
+
+The trees are built by OpenROAD's tree builder with its own topology, on clock wires estimated at M5,
+and then balanced by the flow in three steps (``flow/clock_procs.tcl``):
+
+1. The SRAM clock pins leave the net while the tree is built, because the builder would give them a
+   macro tree of their own that runs well ahead of the registers. Each then joins the leaf net that
+   gives it the earliest estimated arrival, counting 1 ps for each micron from the leaf driver.
+2. The builder drives the clock gates from a separate tree, so the registers behind a gate come out
+   early. Buffers ahead of each gate's clock pin bring the mean of its registers to the median of
+   the ungated registers of the same clock.
+3. Each register on a port path that lies more than 10 ps from its clock's mean arrival moves to the
+   leaf net within 30 um whose registers arrive nearest the mean, and one that is still early takes
+   delay buffers at its clock pin.
+
+Steps 2 and 3 run again after global routing, because the routed clock nets moved the mean by about
+40 ps. The partition's ``core_clk`` pin is a sink with the insertion that its timing view states, so
+the builder balances the partition's registers with the top's. Runs C1 to C4 in ``runs/`` show what
+each step gained.
 
 Each ``laneN_clk`` enters beside its partition and feeds only that partition, within 350 ps of
-insertion and 80 ps of skew. The top path takes at most 15 ps and the partition's tree the rest. The
-partition's ADC capture registers and ``phase_code`` registers each form a balanced port group in the
-same way. ``hclk`` enters at the north edge and serves the AHB region and the bridge registers in each
-row, with the AHB port registers as one group.
+insertion and 80 ps of skew. The top path takes at most 15 ps and the partition's tree the rest.
+``hclk`` enters at the north edge and serves the AHB region and the bridge registers in each row.
 
 Power
 -----
@@ -853,6 +868,13 @@ as points on the M9 straps under its pad, with bumps over the row-slice column. 
 at 4 mW (two-port) and 2 mW (single-port), 48 mW in all, which makes the row-slice column the densest
 load of the die at about 1.9 W/mm2 (an estimate). A single feed point per bump reads about 2.7% there,
 which is why each bump is spread over its pad.
+
+The M9 straps are 1.6 um wide at a 21.6 um pitch, VDD and VSS alternating. Each rail's bumps stand
+in columns over every other strap of that rail, 43.2 um apart, and 50 um apart along a column, with
+the VSS rows offset by 25 um from the VDD rows: 44 VDD and 40 VSS bumps on the 173.2 x 544.3 um die.
+Each bump feeds its strap at the pad's centre and 6 um above and below it. ``flow/bumps.tcl`` writes
+these points from the top's grid into ``signoff/edasich_cdr_bumps.toml``, which the top's sign-off
+configuration includes. The partition is fed at its M6 pins.
 
 
 Sizes and margins
@@ -866,12 +888,13 @@ Sizes and margins
    cells            228,000                  8 x 27,000 in the lanes and 12,000 at the top (planned,
                                              ceilings twice that), 27,967 a lane at the first synthesis
    lane cell area   about 4,600 um2 placed   4,400 um2 at synthesis plus scan, trees and repair
-   lane outline     118.26 x 59.13 um        placed at 58.1% with two taps (run L5); planned
-                                             about 126 x 63 um for three
+   lane outline     123.66 x 61.83 um        placed at 56.8%, 58.5% after the clock trees, with
+                                             two taps and scan (run L7); planned about
+                                             126 x 63 um for three
    SRAM area        4,682 um2                8 x 234.1 um2 (64x64) plus 8 x 351.1 um2 (256x32)
    top own cells    about 2,000 um2          12,000 cells at about 0.17 um2
-   die              167.6 x 509.8 um         partition stack, SRAM column and row logic as above
-                                             (run T7); planned about 180 x 570 um
+   die              173.2 x 544.3 um         partition stack, SRAM column and row logic as above
+                                             (run T8); planned about 180 x 570 um
    SRAM power       48 mW                    8 x 4 mW plus 8 x 2 mW
    deskew capacity  85 words, 2,040 symbols  64 rows of 64 bits over 48-bit words
    ===============  =======================  ========================================================

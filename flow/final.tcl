@@ -1,7 +1,15 @@
 # Fill, supply connections and the final views of the routed design
 source $::env(FLOW_DIR)/load.tcl
 
-filler_placement {FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own fill and decap cells, which must abut cells of the same
+# implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -61,9 +61,21 @@ input_ns = [0.0, 1.1]
 # The tester drives scan_en 500 to 600 ps after its shift clock's edge
 [[timing.port]]
 name = ["scan_en"]
+modes = ["shift"]
 input_ns = [0.5, 0.6]
 
-# The tester's chain budgets apply while the chains shift
+# The tester's chain budgets apply while the chains shift; in functional mode the chain ports
+# keep only the period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
