@@ -91,8 +91,8 @@ set_false_path -hold -from $asynchronous_inputs
 # Chains 0 to 2 hold the lane_clk registers and chain 3 the core_clk registers. The tester's
 # budgets count from each clock's mean arrival, like the other port budgets. They apply while
 # the chains shift; in functional mode the tester does not sample scan_out, so the chain ports
-# keep only the period.
-set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 0}]
+# keep a nominal 50 ps.
+set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 50}]
 set lane_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set lane_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set lane_tester [at_mean_arrival lane_clk]

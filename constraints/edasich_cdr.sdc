@@ -93,8 +93,8 @@ set_false_path -hold -from $asynchronous_inputs
 # Chains 3N to 3N+2 pass through lane N on laneN_clk, chains 24 to 31 hold each row's core_clk
 # registers and chain 32 the hclk registers. The tester's budgets count from each clock's mean
 # arrival, like the other port budgets. They apply while the chains shift; in functional mode the
-# tester does not sample scan_out, so the chain ports keep only the period.
-set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 0}]
+# tester does not sample scan_out, so the chain ports keep a nominal 50 ps.
+set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 50}]
 proc scan_ports {direction chains} {
     set names {}
     foreach chain $chains {

@@ -1028,31 +1028,39 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - ``signoff run ... --early`` at both levels
      - passes at both levels, on the placed databases
    * - chains shift through every scan register, gated ones included
-     - own scan shift simulation
-     - planned, after scan insertion
+     - own scan shift simulation (``make scan_shift``), seen failing on a broken link
+       (``make scan_shift_fails``)
+     - passes on the final lane; see the README for the top
    * - every scan register has a shift-mode hold check (C2)
-     - shift-mode timing of the sign-off run after scan insertion
-     - planned, after scan insertion
-   * - no unknown value reaches a port or a decision from the unreset data path
-     - own four-state Icarus run of both benches
-     - planned
+     - own ``checks/shift_hold`` (``make shift_hold``), seen failing with ``scan_en`` held at 1
+     - passes on the final lane (3,257 of 3,257)
+   * - no control output is unknown after reset
+     - own four-state Icarus run of both levels (``make four_state``), seen failing on a removed reset
+     - passes
    * - timing of the top with the partitions flat, against the budget split
-     - own flat timing run
-     - planned, after the first routed lane
+     - own flat timing run (``make flat_timing``)
+     - run on the final netlists; figures in the README
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
-     - own Gray bus report
-     - planned
+     - own Gray bus report (``make gray_bus``)
+     - passes in the lane (109 ps and 15 ps at the slow corner)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
-     - own clock insertion and skew report
-     - planned, after clock tree synthesis
+     - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
+     - lane passes; top in the README
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on
        a wrong target (``make check_floorplan_fails``)
      - passes on the placed databases
    * - SLVT share of at most 32% of cells
-     - placement report (``slvt_pct`` in each level's ``place_summary.txt``)
-     - reported at placement (0% lane, 0.2% top); an own check with the limit is planned after repair
+     - own ``checks/figures.tcl`` (``make figures``)
+     - passes (0.1% lane, 1.8% top)
    * - benches catch drawn mutants (85% of 30, 70% of 20 in control logic)
      - sign-off ``mutants`` at both levels
-     - lane passes (30 of 30, 20 of 20); top 21 of 30 and 14 of 20, survivors in ``tb/pending``
+     - passes at both levels (lane 30 of 30 and 20 of 20, top 26 of 30 and 18 of 20)
+   * - a lane register read in flight at a lane reset returns the value read before the reset
+     - ``cdr_lane_tb +test=registers``
+     - passes; it failed on the earlier RTL, which cleared the read data at a lane reset
+   * - setup and hold in every mode and corner, electrical rules, crossings, equivalence, DRC,
+       LVS, power and static drop
+     - full ``signoff run`` at both levels (``make signoff``)
+     - run at both levels; the misses stand in ``tb/pending``

@@ -6,6 +6,20 @@ view = pya.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
+
+# Only M4 to M7 are drawn: the power straps on M8 and M9 would cover the die,
+# and at this scale the lower layers and the cell outlines fill every row.
+colours = {40: 0x3060C0, 50: 0xC03030, 60: 0x30A040, 70: 0x8040B0}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source_layer in colours and properties.source_datatype == 0
+    if properties.visible:
+        properties.fill_color = colours[properties.source_layer]
+        properties.frame_color = colours[properties.source_layer]
+        properties.dither_pattern = 0
+    layer.next()
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

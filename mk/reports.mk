@@ -5,19 +5,19 @@ REPORT_OPENROAD := openroad -exit -no_splash -no_init -threads $(REPORT_THREADS)
 REPORT_DIR := build/reports
 
 # Inputs
-# Sign-off's output folders by default. Before routing, 'make estimated_inputs' writes the same
-# layout from the placed or clock-tree databases into build/reports/estimated/STAGE.
-LANE_SIGNOFF ?= build/signoff/cdr_lane
-TOP_SIGNOFF ?= build/signoff/edasich_cdr
-LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
-TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
-LANE_PARASITICS ?= $(LANE_SIGNOFF)/parasitics
-TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+# The final stage's netlist and its OpenRCX extraction; the platform has one set of extraction
+# rules, so both corners read the same SPEF, as in sign-off. Before routing, 'make
+# estimated_inputs' writes the same files from the placed or clock-tree databases into
+# build/reports/estimated/STAGE.
+LANE_NETLIST ?= $(LANE)/6_final.v
+TOP_NETLIST ?= $(TOP)/6_final.v
+LANE_SPEF ?= $(LANE)/6_final_slow.spef
+TOP_SPEF ?= $(TOP)/6_final_slow.spef
 LANE_DB ?= $(LANE)/6_final.odb
 TOP_DB ?= $(TOP)/6_final.odb
 
-report_inputs = CORNER=$(1) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_PARASITICS)/$(1).spef \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_PARASITICS)/$(1).spef
+report_inputs = CORNER=$(1) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF)
 
 .PHONY: reports flat_timing clock_tree gray_bus figures figures_lane figures_top
 .PHONY: estimated_inputs estimated_inputs_lane estimated_inputs_top

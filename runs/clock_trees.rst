@@ -72,3 +72,47 @@ leaves alone, and took 3,480 buffers.
 The lane's ``lane_clk`` tree needed no gate balance: its gated registers arrive with the rest at the
 slow corner, 209 to 267 ps. ``report_clock_latency`` with both corners loaded prints the fast corner's
 minimum against the slow corner's maximum (120 to 267 ps), which first looked like 147 ps of skew.
+
+L7: the routed lane
+===================
+
+L7 is the current RTL, from synthesis with the scripts of commit be132a2. The read data register of
+``lane_registers`` lost its reset (the interface requires a read in flight at a lane reset to return
+the value read before it), which moved synthesis to 26,824 cells. The placed lane measured 56.8%
+and +23.7 ps with ideal clocks, the clock tree stage 58.5% (hold repair with all four ``HB`` delay
+cells took 623 buffers), global route +0.1 ps with no overflow, and detailed routing on 12 threads
+converged in 13 iterations (10,260 markers after the first, most of them M2 end-of-line keep-outs)::
+
+    [INFO DRT-0199]   Number of violations = 1583.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first final stage stopped with ``DPL-0050 No fillers found for LVTN``: each threshold flavour
+needs its own fill and decap cells, which ``flow/final.tcl`` now lists.
+
+Sign-off of L7 (``build/signoff/cdr_lane``) passed setup (+12.4 ps) and hold (+8.5 ps) in both
+modes at every corner, crossings, equivalence, the RTL comparison, gate simulation, routing (no
+marker), DRC, LVS, power (17.8 mW) and static drop (0.59%). It failed on 18 pins whose slew is up to
+336 ps at FF against the 320 ps limit, all loads of one ``BUFx10`` (``place2557``) that drives 60
+pins of ``u_ffe``. The own reports on L7: ``lane_clk`` insertion 253.4 ps and skew 33.5 ps,
+``core_clk`` 74.0 ps and 3.3 ps, Gray buses 109.2 ps and 15.4 ps of spread at the slow corner, 58.6%
+utilization and 0.1% SLVT.
+
+The ECO stage (``flow/eco.tcl``) found the same slews on its extraction and fixed them with two
+buffers and ten hold buffers, but the detailed route of the 41 touched nets ran away, to 863,443
+markers in its first pass, and was stopped. The final lane is therefore L7 without the ECO, and the
+slew miss stays open.
+
+T8: the routed top
+==================
+
+T8 took the top from its placement with views of L7's clock tree stage, so that both levels could
+be routed side by side. The clock tree stage with C4's balancing, hold repair on the two smaller
+``HB`` cells (4,041 buffers) and the ``fec_ready`` trunk kept out of hold repair, then global route
+with the second balance (203 ``core_clk`` port registers moved, 7 delay buffers; 154 and 12 on
+``hclk``) reached -24.8 ps, the worst path being each partition's ``phase_code`` (the partition's
+clock-to-output of 506 ps plus 35 ps from the ``laneN_clk`` port to the partition pin, against
+516 ps) and ``fec_ready`` at -14.9 ps. Detailed routing converged in 5 iterations. The final stage,
+with OpenRCX parasitics and the final L7 views, read +89.8 ps of setup and -49.8 ps of hold at the
+slow corner, on scan shift paths between rows and on partition outputs into the deskew SRAMs: the
+routed ``core_clk`` tree spreads from about 225 to 305 ps at the top's registers, wider than the
+balance on estimated parasitics predicted.

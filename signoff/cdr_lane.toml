@@ -33,23 +33,23 @@ name = ["rx_data*", "rx_valid", "rx_marker", "hist_bin*", "hist_valid"]
 output_ns = [0.0, 0.54]
 
 # The tester drives scan_en 500 to 600 ps after its shift clock's edge, which sign-off counts
-# from the registers' mean clock arrival (about 67 ps at SS)
+# from the registers' mean clock arrival (about 50 to 70 ps in the partition)
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.45, 0.5]
+input_ns = [0.5, 0.5]
 
 # The tester's chain budgets apply while the chains shift; in functional mode the chain ports
-# keep only the period
+# keep a nominal 50 ps
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.05]
 
 [[timing.port]]
 name = ["scan_in*"]

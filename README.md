@@ -8,77 +8,83 @@ hands the words to the core clock. The top (`edasich_cdr`) deskews the eight lan
 valid/ready word per core cycle for the FEC decoder, keeps an eye histogram of each lane in SRAM and
 has an AHB-Lite slave for configuration and histogram reads.
 
-![Placed top: eight partitions on the west edge, each row's deskew and histogram SRAMs and row logic east of it](doc/images/edasich_cdr_placed.png)
-![Placed lane partition, flops coloured by unit](doc/images/cdr_lane_placed.png)
+![Routed top: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn](doc/images/edasich_cdr_routed.png)
 
-The pictures are drawn by `make pictures` (`flow/layout_picture.py`) from the placed databases.
+`make pictures` draws `doc/images/edasich_cdr_routed.png` and `doc/images/cdr_lane_routed.png` from
+the final GDS with KLayout (`flow/gds_picture.py`).
 
 ## Targets and results
 
-Placement figures come from runs L5 and T7 in `runs/`, made from a clean clone of commit 5af0449,
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty and ideal clocks, since
-no clock tree is built yet. Later commits changed only benches, documents and CI. The bench figures
-come from `signoff run --only design,bench` at commit f449e49.
+Both levels were taken through scan, clock trees, routing and GDS and through a full `signoff run`.
+The design is **not signed off**: both levels end in SIGNOFF FAIL, with the misses listed below and in
+`tb/pending`. Figures come from run L7 (lane) and run T8 (top) in `runs/`, built with the scripts of
+commit be132a2 and the fill-cell fix of commit a33edda; T8's clock tree and routing used views of
+L7 taken after its clock tree stage, and its final timing the final views. Sign-off figures are
+from `signoff run` at commit @SIGNOFF_COMMIT@ (slow corner SS 0.63 V 100 C, fast FF, extracted
+parasitics, 5% OCV); "own" marks the project's scripts in `checks/`.
 
-| target | limit | measured | where |
-|---|---|---|---|
-| throughput, sustained | 425 Gb/s or more | 425.16 Gb/s | top bench, `+test=workload` |
-| loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | lane bench, `+test=latency` |
-| lane cells (planned, estimate) | about 27,000 | 26,870 at synthesis, 28,134 placed | run L5 |
-| top's own cells (planned, estimate) | about 12,000 | 15,667 at synthesis, 15,657 placed without buffers and ties | run T7 |
-| partition utilization | 58% | 58.1% placed | run L5, `flow/check_floorplan.tcl` |
-| setup slack at placement, lane | about -45 ps or better | +43.9 ps | run L5 |
-| setup slack at placement, top | about -45 ps or better | +2.6 ps (the unregistered `fec_ready` fan-out, R2) | run T7 |
-| SLVT share of cells | 32% or less | 0% lane, 0.2% top | runs L5, T7 |
-| top channels | 12 um or narrower | 1.35 um | run T7, `flow/check_floorplan.tcl` |
-| core_clk insertion and skew | 590 ps, 100 ps | not built yet | |
-| lane_clk insertion and skew | 350 ps, 80 ps | not built yet | |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | not measured yet | |
-| static IR drop | 3% per rail (0.8% lane, 2.2% top) | not measured yet | |
-| setup and hold in every mode and corner, extracted | no violation | not run (no routed design) | |
+| target | limit | lane partition | top | source |
+|---|---|---|---|---|
+| throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
+| loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
+| setup slack, every mode and corner | 0 or more | +12.4 ps | @TOP_SETUP@ | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +8.5 ps | @TOP_HOLD@ | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | @CORE_INS@ | own `clock_tree`, slow |
+| core_clk skew, partitions included | 100 ps or less | 3 ps | @CORE_SKEW@ | own `clock_tree`, slow |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 253 ps, 34 ps | @LANE_FLAT@ | own `clock_tree`, slow |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 15 ps (slow); 56 ps, 9 ps (fast) | @GRAY_FLAT@ | own `gray_bus` |
+| static IR drop | 0.8% lane, 2.2% top | 0.59% | @TOP_IR@ | sign-off `ir` |
+| partition utilization | 58% | 58.6% | | own `figures` |
+| top channels | 12 um or narrower | | 2.97 um | own `figures` |
+| SLVT share of cells | 32% or less | 0.1% | @TOP_SLVT@ | own `figures` |
+| slew, capacitance, port buffers | no violation | 18 pins 16 ps over at FF | @TOP_ELEC@ | sign-off `electrical` |
+| DRC, LVS, routing | clean | clean | @TOP_DRC@ | sign-off `drc`, `lvs`, `routing` |
+| cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | @TOP_CELLS@ | sign-off `size` |
+| power at the workload | (reported) | 17.8 mW | @TOP_POWER@ | sign-off `power` |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- The specification, interface and design review (`doc/`), the bit-exact reference model (`model/`)
-  and the full RTL of both levels with own models of both SRAM macros.
-- The lane bench (9 runs) and the top bench (11 runs) from the specification, with the figures above.
-- Synthesis, floorplan, power grid and placement of both levels at full size, eight partitions and
-  16 SRAMs, with `FFE_TAPS` set to 2 from the counted cells (runs L5 and T7).
-- `signoff run --early` on both levels and the floorplan and scan-target check in CI.
+- The RTL is frozen: the last RTL change is commit 7ac663e (the lane's read data keeps its value
+  across a lane reset). The specification, interface and design review in `doc/`, the bit-exact
+  model in `model/`, and benches that pass at both levels with 100% (lane) and 98% (top) of lines
+  and branches covered and all mutant bars met (lane 30 of 30, top 26 of 30 and 18 of 20).
+- Scan at both levels by the project's own scripts (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`),
+  33 chains at the top, the longest 1,063 registers, traced and shifted by the own scan shift
+  simulation; every scan register has a shift-mode hold check (own `shift_hold`).
+- Clock trees with clock-gate balance, SRAM clock pins on the register tree and port-register
+  balance (`flow/clock_procs.tcl`), routing to GDS at both levels, the partition abstract and its
+  timing views, the power grid up to M9 with bump feed points, and the lane's sign-off apart from
+  the misses below.
+- The own checks of the statement: flat timing, clock insertion and skew per instance, Gray bus
+  delay and spread, utilization, channels and SLVT share, the scan shift simulation, the
+  shift-mode hold check and the four-state run, each seen failing once on a bad input
+  (`make reports_fail`, `scan_shift_fails`, `shift_hold_fails`, `four_state_fails`,
+  `check_floorplan_fails`).
 
-Open (listed in `tb/pending`, the project's one list of open items):
-- Scan insertion, clock trees, routing, GDS and a full `signoff run` at both levels.
-- Mutants: the lane bench catches all 30 drawn mutants and all 20 in control logic; the top bench
-  catches 21 of 30 (26 needed) and 14 of 20, and its nine survivors stand in `tb/pending` with the
-  test each still needs.
-- The lane's loop is not shown to acquire at 200 ppm from the start: the ppm runs lock at 0 ppm and
-  then drift to 200 ppm, since acquisition at 200 ppm ran away on some data with two taps.
-- The unregistered `fec_ready` meets by only a few picoseconds at placement (R2); its final select
-  must become one cell level before the clock tree stage (runs/top_placement.rst).
-- The project's own checks that need a routed design (flat timing, clock insertion and skew per
-  instance, Gray bus delay and spread, scan shift simulation, four-state run).
-- The lock indicator can read locked while the loop slips at about one UI per 256-cycle window
-  (specification, "Lock indicator"); the aligner's lock is the data-valid indication.
-
-The design is not signed off.
+Open (each stands in `tb/pending` with its figure and cause):
+@OPEN_ITEMS@
 
 ## Building and testing
 
 The test command, which CI runs, is
 
-    make ci
+    make -k ci LANE_VIEWS=3_place
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the flow
-through placement of both levels, `signoff run --early` on each placed level and the floorplan check,
-including its deliberate failure on a wrong setting. From an empty build folder it took about 35
-minutes here, over the 20 minutes aimed at, mostly in the top's mutants (about 18 minutes, since
-every mutant reruns the eight-lane benches). `make lane` and `make top` build the levels
-through placement in `build/`.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+the four-state run and its failing case, the flow through placement of both levels (the top
+against views of the placed partition), `signoff run --early` on each placed level and the
+floorplan check with its failing case. It took about @CI_MINUTES@ minutes here, over the 20 aimed at,
+mostly in the top's mutants.
+
+`make -k signoff` builds both levels to GDS (about 1.5 hours for the lane and 1.5 for the top on
+15 cores), runs `signoff run` at both levels and the own checks, and writes their results under
+`build/signoff` and `build/reports`. `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and
+SDC for chip integration in `build/handoff`.
 
 Tools the project needs: the `signoff` command (the project's sign-off), Yosys, OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the ASAP7 platform of the installed flow
-(`$FLOW_HOME/platforms/asap7`), used by path.
+KLayout, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the ASAP7 platform of the
+installed flow (`$FLOW_HOME/platforms/asap7`), used by path.
 
 ## Layout of the repository
 
@@ -90,6 +96,7 @@ Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the ASAP7 platfor
 | `tests/cases/` | vectors written by `model/make_vectors.py` |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `checks/`, `mk/` | the project's own checks and their make targets |
 | `signoff/`, `designs/`, `design.json` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and `signoff.csv` |
