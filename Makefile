@@ -77,7 +77,8 @@ $(TOP)/lane_timing.copy: $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib 
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_edasich_cdr.tcl constraints/edasich_cdr.sdc $(LOAD) $(TOP)/lane_abstract.copy
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_edasich_cdr.tcl constraints/edasich_cdr.sdc $(LOAD) $(TOP)/lane_abstract.copy \
+		| $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
 
 build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb flow/tapcell.tcl

@@ -123,11 +123,10 @@ covers it. Bench runs are named by bench and ``+test`` argument.
        registers are never checked for shift hold.
      - moderate
      - The sign-off shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so the gated
-       registers get a shift clock in sign-off too. That every scan register has a shift-mode hold
-       check can only be shown once the chains exist, so the check comes with scan insertion, a
-       later stage.
-     - the specification's verification plan, shift-mode timing of the sign-off run and the scan
-       shift simulation after scan insertion
+       registers get a shift clock in sign-off too.
+     - own ``checks/shift_hold`` (every one of the lane's 3,257 scan inputs has a shift-mode hold
+       check; it fails with ``scan_en`` held at 1), shift-mode timing of the sign-off run at both
+       levels, the own scan shift simulation
    * - C3
      - A partner's reset pin used to flush a running domain asynchronously releases at an arbitrary
        point of that domain's clock, leaving its pointers or toggles torn.

@@ -636,7 +636,7 @@ bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`
      - out
      - 32
      - ``lane_clk`` (async)
-     - read data, held until the next read
+     - read data, held until the next read, also across a lane reset; unknown until the first read
      - ``set_max_delay`` 350 ps to the pin
    * - ``reg_lane_reset``
      - out

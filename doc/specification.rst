@@ -685,7 +685,8 @@ The ``hclk`` side (``lane_bridge``) toggles ``reg_req`` once per access, with ``
 ``reg_addr`` and ``reg_wdata`` set before the toggle and held until the matching acknowledge,
 through ``hresetn`` as well. The lane side synchronizes ``reg_req``. When the synchronized request
 differs from ``reg_ack`` and the lane side is not holding, it performs the access (a write, or a read
-into ``reg_rdata``) and toggles ``reg_ack``, and ``reg_rdata`` stays until the next read. The bridge
+into ``reg_rdata``) and toggles ``reg_ack``, and ``reg_rdata`` stays until the next read, even across
+a lane reset, so that a read whose acknowledge the bridge has seen returns the value read. The bridge
 synchronizes ``reg_ack``, and the access is complete when the synchronized acknowledge equals
 ``reg_req``. Then ``reg_rdata`` is sampled. A round trip takes about six ``hclk`` cycles.
 
