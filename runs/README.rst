@@ -6,7 +6,8 @@ Every run that decided something, at the slow corner (ASAP7 SS, 0.63 V, 100 C) w
 cells and nets and 3% setup uncertainty. Up to placement the clocks are ideal and the parasitics
 estimated from the placement; from the clock tree on the clocks are propagated, repair loads the
 slow and the fast corner together, and the parasitics come from the placement (tree stage) or the
-global route. Hold is the worse of the two corners. OpenROAD ran with 6 threads and detailed routing
+global route. Hold is the worse of the two corners. The rows marked sign-off take slack, hold, DRC
+and cell area from ``signoff run`` on the final layout (every mode and corner, extracted). OpenROAD ran with 6 threads and detailed routing
 with 12.
 
 .. table:: Run table
@@ -19,13 +20,14 @@ with 12.
    L3     cdr_lane   detailed place    130.7 x 65.3     +43.9     0         +39.0    not routed    --     about 4,800
    L5     cdr_lane   detailed place    118.3 x 59.1     +43.9     0         +39.0    0 (trial GR)  --     3,953.0 with taps
    L6     cdr_lane   detailed route    123.7 x 61.8     +1.0 GR   0         +10.0    0             --     4,364.1 with taps
-   L7     cdr_lane   see below         123.7 x 61.8     see below
+   L7     cdr_lane   GDS, sign-off     123.7 x 61.8     +12.4     0         +8.5     0             0      4,334.8 with taps
    T3     top        detailed place    180.1 x 578.9    -504.2    -42,295   +15.7    not routed    --     --
    T4     top        detailed place    180.1 x 578.9    -219.0    -38,430   +15.4    not routed    --     --
    T5     top        detailed place    180.1 x 578.9    +9.2      0         +15.5    not routed    --     --
    T6     top        detailed place    167.6 x 509.8    +6.2      0         +15.3    0 (trial GR)  --     2,800.4 cells, 60,623.3 macros
    T7     top        detailed place    167.6 x 509.8    +2.6      0         +15.9    not routed    --     2,803.1 cells, 60,623.3 macros
-   T8     top        global route      173.2 x 544.3    -24.8     -1,199    +10.0    0             --     see below
+   T8     top        global route      173.2 x 544.3    -24.8     -1,199    +10.0    0             --     --
+   T8     top        GDS, sign-off     173.2 x 544.3    @T8_WNS@      0         -32.0    0             0      @T8_AREA@
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -36,3 +38,11 @@ with views of L7 taken after its clock tree stage, so that the top could be rout
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7) and ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
 L7 and T8).
+
+Outline at RTL freeze
+=====================
+
+With the frozen RTL (commit 7ac663e) the partition's core is 122.58 x 60.75 um (225 rows) in a
+die of 123.66 x 61.83 um (7,645.9 um2), which the placement fills to 56.8% and the clock trees and
+repairs to 58.5% (run L7; 58.6% on the final layout without fill). The top's partition pitch is
+64.8 um and its die 173.232 x 544.32 um (94,292 um2), with channels of 2.97 um (run T8).

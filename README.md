@@ -28,16 +28,16 @@ parasitics, 5% OCV); "own" marks the project's scripts in `checks/`.
 | throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
 | setup slack, every mode and corner | 0 or more | +12.4 ps | @TOP_SETUP@ | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +8.5 ps | @TOP_HOLD@ | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | @CORE_INS@ | own `clock_tree`, slow |
-| core_clk skew, partitions included | 100 ps or less | 3 ps | @CORE_SKEW@ | own `clock_tree`, slow |
-| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 253 ps, 34 ps | @LANE_FLAT@ | own `clock_tree`, slow |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 15 ps (slow); 56 ps, 9 ps (fast) | @GRAY_FLAT@ | own `gray_bus` |
-| static IR drop | 0.8% lane, 2.2% top | 0.59% | @TOP_IR@ | sign-off `ir` |
+| hold slack, every mode and corner | 0 or more | +8.5 ps | **-32.0 ps** at FF, 101 endpoints (SRAM input hold) | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 403 ps (slow), 256 ps (fast) | own `clock_tree`, slow |
+| core_clk skew, partitions included | 100 ps or less | 3 ps | 86 ps (slow), 65 ps (fast), over 4,333 sinks | own `clock_tree`, slow |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 253 ps, 34 ps | 254 ps, 34 ps in each instance | own `clock_tree`, slow |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 15 ps (slow); 56 ps, 9 ps (fast) | 109 ps, 15 ps in each instance (slow) | own `gray_bus` |
+| static IR drop | 0.8% lane, 2.2% top | 0.59% | **3.14% VDD, 4.60% VSS** at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% | 58.6% | | own `figures` |
 | top channels | 12 um or narrower | | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | @TOP_SLVT@ | own `figures` |
-| slew, capacitance, port buffers | no violation | 18 pins 16 ps over at FF | @TOP_ELEC@ | sign-off `electrical` |
+| SLVT share of cells | 32% or less | 0.1% | 1.8% | own `figures` |
+| slew, capacitance, port buffers | no violation | 18 pins 16 ps over at FF | **1,231 ports without a top buffer; 2 pins 25 ps over at SS** | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | @TOP_DRC@ | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | @TOP_CELLS@ | sign-off `size` |
 | power at the workload | (reported) | 17.8 mW | @TOP_POWER@ | sign-off `power` |
@@ -63,7 +63,31 @@ Closed at this commit:
   `check_floorplan_fails`).
 
 Open (each stands in `tb/pending` with its figure and cause):
-@OPEN_ITEMS@
+- `cdr_lane:electrical`: one net of the FFE reaches 336 ps of slew at FF against 320 ps. The ECO
+  stage (`flow/eco.tcl`) repaired it on extracted parasitics, but its incremental detailed route ran
+  away and was stopped, so the routed lane is the one before the ECO. This is the lane's only
+  failing check: with the scan port budgets given since that run, `sdc` passes there too.
+- `edasich_cdr:slack`: hold misses at TT and FF (-32 ps at FF), partition outputs into the deskew
+  SRAMs' 50 ps input hold. They need the same ECO stage.
+- `edasich_cdr:electrical`: the 1,231 ports wired straight to partition pins have no buffer of the
+  top's; `flow/resize.tcl` must buffer them, which needs the top rerun from placement.
+- `edasich_cdr:clocks`: clock-pin slew up to 250 ps at TT against 60 ps on 610 pins, left by the
+  port-register balance, which moves registers between leaf nets and adds delay buffers without a
+  clock net repair after it.
+- `edasich_cdr:ir`: static drop of 3.14% (VDD) and 4.60% (VSS) against the top's 2.2%, at the
+  deskew SRAMs; the SRAM column needs a denser grid or more bumps.
+- `edasich_cdr:sdc`: `scan_en` is timed from a virtual tester clock, which sign-off counts from the
+  mean `core_clk` arrival, so its budget reads differently at each corner.
+- `edasich_cdr:structure`: 27 AHB inputs that the slave never reads need an `[[allow]]` entry.
+- `edasich_cdr:levels`: follows from the lane's electrical miss.
+- Own flat timing of T8: setup -7.4 ps on a scan input under the functional-mode chain budget given
+  after the build, and hold -15.8 ps at FF on `hclk` shift paths.
+- Not measured or not reached: the phase-code budget counted from `laneN_clk` at its pin, and the
+  deskew's marker-flag realignment (no bench reaches it at legal marker spacing).
+- Both levels must be rebuilt by `make signoff` from a clean checkout with the committed scripts;
+  L7 and T8 were built stage by stage (T8 with early partition views), and the functional-mode
+  chain budget changed after them.
+- CI takes about 40 minutes, over the 20 aimed at, mostly in the top's mutants and the two placements.
 
 ## Building and testing
 
@@ -74,7 +98,7 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state run and its failing case, the flow through placement of both levels (the top
 against views of the placed partition), `signoff run --early` on each placed level and the
-floorplan check with its failing case. It took about @CI_MINUTES@ minutes here, over the 20 aimed at,
+floorplan check with its failing case. It took about 40 minutes here, over the 20 aimed at,
 mostly in the top's mutants.
 
 `make -k signoff` builds both levels to GDS (about 1.5 hours for the lane and 1.5 for the top on
