@@ -27,7 +27,7 @@ with 12.
    T6     top        detailed place    167.6 x 509.8    +6.2      0         +15.3    0 (trial GR)  --     2,800.4 cells, 60,623.3 macros
    T7     top        detailed place    167.6 x 509.8    +2.6      0         +15.9    not routed    --     2,803.1 cells, 60,623.3 macros
    T8     top        global route      173.2 x 544.3    -24.8     -1,199    +10.0    0             --     --
-   T8     top        GDS, sign-off     173.2 x 544.3    @T8_WNS@      0         -32.0    0             0      @T8_AREA@
+   T8     top        GDS, sign-off     173.2 x 544.3    +10.4     0         -32.0    0             978    3,589.6 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the

@@ -116,3 +116,16 @@ with OpenRCX parasitics and the final L7 views, read +89.8 ps of setup and -49.8
 slow corner, on scan shift paths between rows and on partition outputs into the deskew SRAMs: the
 routed ``core_clk`` tree spreads from about 225 to 305 ps at the top's registers, wider than the
 balance on estimated parasitics predicted.
+
+Sign-off of T8 (``build/signoff/edasich_cdr``) with the final L7 views passed setup (+10.4 ps at
+SS), crossings, equivalence, the RTL comparison, gate simulation, bench, coverage, mutants, routing
+(no router marker), LVS and power (136.6 mW). It failed on hold at TT and FF (-32.0 ps, 101
+endpoints, partition ``rx_data`` into the deskew SRAMs' input hold), 978 DRC markers at the SRAM
+grid's via stacks (M6 maximum width and V7 enclosure), static drop (3.14% VDD and 4.60% VSS at the
+deskew SRAMs), clock-pin slew (up to 250 ps at TT on 610 pins, left by the port-register moves),
+1,231 ports without a buffer of the top's, 27 unread AHB inputs, the ``scan_en`` budget and the
+partition's own verdict. The own flat reports on T8 read ``core_clk`` at 317 to 403 ps over all
+4,333 sinks at SS (86 ps of skew) and 191 to 256 ps at FF (65 ps), every ``laneN_clk`` at 254 ps
+with 34 ps of skew, and every Gray bus at 109 ps with at most 15 ps of spread. Flat timing read
+-7.4 ps of setup on a scan input under the functional-mode chain budget given after the build,
+and -15.8 ps of hold at FF on ``hclk`` shift paths.

@@ -13,3 +13,17 @@ cdr_lane,setup_slack_ns,0.012353
 cdr_lane,synth_cells,26824
 cdr_lane,timed_endpoints,16496
 cdr_lane,wire_length_um,154034
+edasich_cdr,bench_throughput_gbps,425.079
+edasich_cdr,cell_area_um2,3589.6
+edasich_cdr,core_area_um2,92748.4
+edasich_cdr,die_area_um2,94293.6
+edasich_cdr,excepted_endpoints,4234
+edasich_cdr,exceptions,9
+edasich_cdr,hold_slack_ns,-0.031982
+edasich_cdr,max_delays_ns,0.7
+edasich_cdr,period_ns,0.888
+edasich_cdr,power_mw,136.636
+edasich_cdr,setup_slack_ns,0.010426
+edasich_cdr,synth_cells,16810
+edasich_cdr,timed_endpoints,28990
+edasich_cdr,wire_length_um,293246

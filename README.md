@@ -20,14 +20,14 @@ The design is **not signed off**: both levels end in SIGNOFF FAIL, with the miss
 `tb/pending`. Figures come from run L7 (lane) and run T8 (top) in `runs/`, built with the scripts of
 commit be132a2 and the fill-cell fix of commit a33edda; T8's clock tree and routing used views of
 L7 taken after its clock tree stage, and its final timing the final views. Sign-off figures are
-from `signoff run` at commit @SIGNOFF_COMMIT@ (slow corner SS 0.63 V 100 C, fast FF, extracted
+from `signoff run` at the configurations of commit 53e7485 (slow corner SS 0.63 V 100 C, fast FF, extracted
 parasitics, 5% OCV); "own" marks the project's scripts in `checks/`.
 
 | target | limit | lane partition | top | source |
 |---|---|---|---|---|
 | throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
-| setup slack, every mode and corner | 0 or more | +12.4 ps | @TOP_SETUP@ | sign-off `slack` |
+| setup slack, every mode and corner | 0 or more | +12.4 ps | +10.4 ps | sign-off `slack` |
 | hold slack, every mode and corner | 0 or more | +8.5 ps | **-32.0 ps** at FF, 101 endpoints (SRAM input hold) | sign-off `slack` |
 | core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 403 ps (slow), 256 ps (fast) | own `clock_tree`, slow |
 | core_clk skew, partitions included | 100 ps or less | 3 ps | 86 ps (slow), 65 ps (fast), over 4,333 sinks | own `clock_tree`, slow |
@@ -38,9 +38,9 @@ parasitics, 5% OCV); "own" marks the project's scripts in `checks/`.
 | top channels | 12 um or narrower | | 2.97 um | own `figures` |
 | SLVT share of cells | 32% or less | 0.1% | 1.8% | own `figures` |
 | slew, capacitance, port buffers | no violation | 18 pins 16 ps over at FF | **1,231 ports without a top buffer; 2 pins 25 ps over at SS** | sign-off `electrical` |
-| DRC, LVS, routing | clean | clean | @TOP_DRC@ | sign-off `drc`, `lvs`, `routing` |
-| cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | @TOP_CELLS@ | sign-off `size` |
-| power at the workload | (reported) | 17.8 mW | @TOP_POWER@ | sign-off `power` |
+| DRC, LVS, routing | clean | clean | **978 DRC markers** (M6 maximum width, V7 enclosure) at the SRAM grid's via stacks; routing and LVS clean | sign-off `drc`, `lvs`, `routing` |
+| cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
+| power at the workload | (reported) | 17.8 mW | 136.6 mW | sign-off `power` |
 
 ## What is closed and what is open
 
@@ -78,6 +78,8 @@ Open (each stands in `tb/pending` with its figure and cause):
   deskew SRAMs; the SRAM column needs a denser grid or more bumps.
 - `edasich_cdr:sdc`: `scan_en` is timed from a virtual tester clock, which sign-off counts from the
   mean `core_clk` arrival, so its budget reads differently at each corner.
+- `edasich_cdr:drc`: 822 M6 maximum-width and 156 V7 enclosure markers where the SRAM grid's M5
+  straps join the M8 straps through M6 and M7; the via stack needs its own cut pitch and size.
 - `edasich_cdr:structure`: 27 AHB inputs that the slave never reads need an `[[allow]]` entry.
 - `edasich_cdr:levels`: follows from the lane's electrical miss.
 - Own flat timing of T8: setup -7.4 ps on a scan input under the functional-mode chain budget given
