@@ -132,3 +132,10 @@ reason = "held by the bridge from the histogram request toggle until its acknowl
 scheme = "qualified"
 from = ["row[*].u_histogram.read_data", "u_lane*.reg_rdata"]
 reason = "read data held until the acknowledge, sampled by the bridge only after the synchronized acknowledge"
+
+# AHB inputs that the slave does not read, as the interface states: only word transfers in a
+# 64 KB window are served, NONSEQ and SEQ are alike, and bursts, protection and locking are ignored
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst", "hmastlock", "hprot", "htrans[0]"]
+reason = "the slave decodes haddr[15:2] only and ignores hburst, hprot, hmastlock and the NONSEQ or SEQ distinction, as the interface specifies"

@@ -21,7 +21,9 @@ The design is **not signed off**: both levels end in SIGNOFF FAIL, with the miss
 commit be132a2 and the fill-cell fix of commit a33edda; T8's clock tree and routing used views of
 L7 taken after its clock tree stage, and its final timing the final views. Sign-off figures are
 from `signoff run` at the configurations of commit 53e7485 (slow corner SS 0.63 V 100 C, fast FF, extracted
-parasitics, 5% OCV); "own" marks the project's scripts in `checks/`.
+parasitics, 5% OCV); "own" marks the project's scripts in `checks/`. The top's `structure` check
+failed in that run on 27 AHB inputs that the slave never reads, as the interface states; they are
+now listed under `[[allow]]`, and `signoff run --only structure` passes.
 
 | target | limit | lane partition | top | source |
 |---|---|---|---|---|
@@ -80,7 +82,6 @@ Open (each stands in `tb/pending` with its figure and cause):
   mean `core_clk` arrival, so its budget reads differently at each corner.
 - `edasich_cdr:drc`: 822 M6 maximum-width and 156 V7 enclosure markers where the SRAM grid's M5
   straps join the M8 straps through M6 and M7; the via stack needs its own cut pitch and size.
-- `edasich_cdr:structure`: 27 AHB inputs that the slave never reads need an `[[allow]]` entry.
 - `edasich_cdr:levels`: follows from the lane's electrical miss.
 - Own flat timing of T8: setup -7.4 ps on a scan input under the functional-mode chain budget given
   after the build, and hold -15.8 ps at FF on `hclk` shift paths.
