@@ -1031,22 +1031,23 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
    * - chains shift through every scan register, gated ones included
      - own scan shift simulation (``make scan_shift``), seen failing on a broken link
        (``make scan_shift_fails``)
-     - passes on the final lane; see the README for the top
+     - passes on the final layouts (lane 4 chains, top 33 chains through all 30,489 scan registers)
    * - every scan register has a shift-mode hold check (C2)
      - own ``checks/shift_hold`` (``make shift_hold``), seen failing with ``scan_en`` held at 1
-     - passes on the final lane (3,257 of 3,257)
+     - passes on the final layouts (lane 3,257 of 3,257, top 4,433 of 4,433)
    * - no control output is unknown after reset
      - own four-state Icarus run of both levels (``make four_state``), seen failing on a removed reset
      - passes
    * - timing of the top with the partitions flat, against the budget split
      - own flat timing run (``make flat_timing``)
-     - run on the final netlists; figures in the README
+     - run on the final netlists: setup -7.4 ps and hold -15.8 ps, listed in ``tb/pending``
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
      - own Gray bus report (``make gray_bus``)
-     - passes in the lane (109 ps and 15 ps at the slow corner)
+     - passes in the lane and flat in every instance (109 ps and 15 ps at the slow corner)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
      - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
-     - lane passes; top in the README
+     - own report passes at both levels (``core_clk`` 403 ps and 86 ps over every sink at the slow
+       corner); sign-off ``clocks`` fails at the top on clock-pin slew
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on

@@ -52,8 +52,9 @@ Closed at this commit:
   model in `model/`, and benches that pass at both levels with 100% (lane) and 98% (top) of lines
   and branches covered and all mutant bars met (lane 30 of 30, top 26 of 30 and 18 of 20).
 - Scan at both levels by the project's own scripts (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`),
-  33 chains at the top, the longest 1,063 registers, traced and shifted by the own scan shift
-  simulation; every scan register has a shift-mode hold check (own `shift_hold`).
+  33 chains at the top, the longest 1,063 registers; the own scan shift simulation traces and
+  shifts all of them through the 30,489 scan registers of the final layout, and every scan register
+  has a shift-mode hold check (own `shift_hold`: 3,257 in the lane, 4,433 of the top's own).
 - Clock trees with clock-gate balance, SRAM clock pins on the register tree and port-register
   balance (`flow/clock_procs.tcl`), routing to GDS at both levels, the partition abstract and its
   timing views, the power grid up to M9 with bump feed points, and the lane's sign-off apart from
