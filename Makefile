@@ -58,7 +58,9 @@ $(TOP)/1_synth.v: $(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS)
 	ABC_PERIOD=888 OUTPUT=$@ yosys -q -l $(@:.v=.log) -c flow/synth.tcl
 
 # Floorplan, taps and power grid
+# Every stage follows the shared loader and its level's settings.
 LOAD := flow/load.tcl
+STAGE_DEPS = $(LOAD) flow/settings_%.tcl
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v flow/floorplan_partition.tcl flow/settings_cdr_lane.tcl constraints/cdr_lane.sdc $(LOAD)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_partition.tcl
 
@@ -81,51 +83,51 @@ $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_
 		| $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
 
-build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb flow/tapcell.tcl
+build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb flow/tapcell.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/tapcell.tcl
 
-$(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb flow/pdn_partition.tcl
+$(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb flow/pdn_partition.tcl $(LOAD) flow/settings_cdr_lane.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_partition.tcl
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pdn_top.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pdn_top.tcl $(LOAD) flow/settings_edasich_cdr.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_top.tcl
 
 # Scan flops, before placement
-build/%/2_4_scan.odb: build/%/2_3_pdn.odb flow/scan_swap.tcl
+build/%/2_4_scan.odb: build/%/2_3_pdn.odb flow/scan_swap.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
 
 # Placement, with the chains stitched on the global placement
-build/%/3_1_global_place.odb: build/%/2_4_scan.odb flow/global_place.tcl
+build/%/3_1_global_place.odb: build/%/2_4_scan.odb flow/global_place.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
 
-build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains_%.tcl
+build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains_%.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_stitch.tcl
 
-build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb flow/resize.tcl
+build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb flow/resize.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/resize.tcl
 
-build/%/3_place.odb: build/%/3_3_resize.odb flow/detail_place.tcl flow/report.tcl
+build/%/3_place.odb: build/%/3_3_resize.odb flow/detail_place.tcl flow/report.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_place.tcl
 
 # Clock trees and routing
 # Repair from the clock tree on loads the slow and the fast corner.
 $(TOP)/4_cts.odb: $(TOP)/lane_timing.copy
 
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/report.tcl
+build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/report.tcl $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
 
-build/%/5_1_global_route.odb: build/%/4_cts.odb flow/global_route.tcl flow/report.tcl
+build/%/5_1_global_route.odb: build/%/4_cts.odb flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
-build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl
+build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
 		-log $(@:.odb=.log) flow/detail_route.tcl
 
-build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/clock_procs.tcl
+build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/clock_procs.tcl $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco.tcl
 
-build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl flow/report.tcl
+build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl flow/report.tcl $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 # GDS from the final DEF and the kit's cell layouts

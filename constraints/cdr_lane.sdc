@@ -34,13 +34,13 @@ if {![info exists port_drivers] || $port_drivers} {
 set_load 4 [all_outputs]
 
 # Port budgets
-# Each is derived from the top's: the external delay at the top's pin plus the top's own wire
-# for the front end, and a share of the 700 ps crossing bound or of the core_clk cycle for
-# the core-side ports.
+# Each is derived from the top's: the external delay at the top's pin plus 25 ps for the top's
+# port buffer and wire on the front end, and a share of the 700 ps crossing bound or of the
+# core_clk cycle for the core-side ports.
 #
 #   ports                                    clock at the top       top's share      partition
-#   adc_data                                 laneN_clk at its pin   320 + 10 wire    input 330
-#   phase_code                               laneN_clk at its pin   360 + 10 wire    output 370
+#   adc_data                                 laneN_clk at its pin   320 + 25 buffer  input 345
+#   phase_code                               laneN_clk at its pin   360 + 25 buffer  output 385
 #   rx_data rx_valid rx_marker hist_*        core_clk, mean         row registers    output 540
 #   reg_req reg_write reg_addr reg_wdata     hclk into lane_clk     250 of 700       450 from pin
 #   reg_host_reset/pending/flush             hclk into lane_clk     250 of 700       450 from pin
@@ -50,9 +50,9 @@ set_load 4 [all_outputs]
 
 # Front end, lane_clk at its pin
 # The word is captured on the falling edge, so the budget holds for any tree insertion.
-set_input_delay -max 330 -clock lane_clk [get_ports adc_data*]
+set_input_delay -max 345 -clock lane_clk [get_ports adc_data*]
 set_input_delay -min 0 -clock lane_clk [get_ports adc_data*]
-set_output_delay -max 370 -clock lane_clk [get_ports phase_code*]
+set_output_delay -max 385 -clock lane_clk [get_ports phase_code*]
 set_output_delay -min 0 -clock lane_clk [get_ports phase_code*]
 
 # Core-side word and histogram sample, core_clk at the mean arrival

@@ -564,13 +564,13 @@ bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`
      - 144
      - ``lane_clk``
      - ADC word, captured on the falling edge, west edge in symbol order
-     - input 0 to 330 ps from ``lane_clk`` at its pin
+     - input 0 to 345 ps from ``lane_clk`` at its pin
    * - ``phase_code``
      - out
      - 8
      - ``lane_clk``
      - ``phase[23:16]``, straight from the register, west edge
-     - output 0 to 370 ps from ``lane_clk`` at its pin
+     - output 0 to 385 ps from ``lane_clk`` at its pin
    * - ``core_clk``
      - in
      - 1

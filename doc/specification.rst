@@ -618,12 +618,12 @@ between the two levels at the partition pin.
      - derivation
    * - ``adc_data``
      - ``lane_clk`` at the partition pin
-     - input 0 to 330 ps
-     - 320 ps plus 10 ps of top wire
+     - input 0 to 345 ps
+     - 320 ps plus 25 ps for the top's port buffer and wire
    * - ``phase_code``
      - ``lane_clk`` at the partition pin
-     - output 0 to 370 ps
-     - 360 ps plus 10 ps of top wire
+     - output 0 to 385 ps
+     - 360 ps plus 25 ps for the top's port buffer and wire
    * - ``rx_data``, ``rx_valid``, ``rx_marker``, ``hist_bin``, ``hist_valid``
      - ``core_clk``, mean arrival
      - output 540 ps

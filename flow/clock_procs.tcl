@@ -182,8 +182,21 @@ proc port_registers {} {
     return $port_registers
 }
 
+# Sinks on a clock net. A leaf takes moved registers only up to port_register_leaf_sinks, a few
+# over the tree's cluster size: leaves that took 89 registers broke the clock-pin slew limit.
+proc leaf_sinks {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr sinks
+        }
+    }
+    return $sinks
+}
+
 proc balance_port_registers {prefix parasitics} {
-    global clock_delay_buffer clock_delay_step port_register_window port_register_reach
+    global clock_delay_buffer clock_delay_step port_register_window port_register_reach \
+        port_register_leaf_sinks
     set port_registers [port_registers]
     puts "registers on port paths: [dict size $port_registers]"
     set delay_count 0
@@ -220,6 +233,7 @@ proc balance_port_registers {prefix parasitics} {
             set best_error [expr {abs($arrival - $mean)}]
             foreach leaf $leaves {
                 lassign $leaf net leaf_arrival
+                if {[leaf_sinks $net] >= $port_register_leaf_sinks} continue
                 set driver [[$net getFirstOutput] getInst]
                 lassign [$driver getLocation] driver_x driver_y
                 if {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 > $port_register_reach} continue

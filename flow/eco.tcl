@@ -1,5 +1,8 @@
-# ECO on the routed design: electrical and timing repair on extracted parasitics, then an
-# incremental route of the nets it touched
+# ECO on the routed design: electrical and timing repair on extracted parasitics
+# A routed design with no slew, capacitance, setup or hold miss on its extracted parasitics
+# passes through unchanged. Otherwise the repair runs, and since the detailed router routes
+# every net that has a guide, every signal net loses its wires and the whole design is routed
+# again on the global route's guides, the repaired nets on their new ones.
 source $::env(FLOW_DIR)/load.tcl
 set clock_tree_built 1
 read_sdc $::env(SDC)
@@ -17,6 +20,18 @@ foreach corner $corners {
     read_spef -corner $corner $spef
 }
 report_check_types -max_slew -max_capacitance -violators
+
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "extracted: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps" \
+    $slew_misses $cap_misses [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
+    puts "nothing to repair: the routed design passes through"
+    write_db $::env(OUTPUT)
+    exit
+}
 
 # Snapshot of every net's pins, to find the nets the repair changes
 proc net_pins {} {
@@ -44,8 +59,7 @@ repair_timing -setup -repair_tns 100
 repair_hold
 detailed_placement
 
-# Nets whose pins changed, or whose cells moved or changed size, lose their wires and are routed
-# again.
+# Nets whose pins changed, or whose cells moved or changed size, for the log
 set after [net_pins]
 set touched [dict create]
 foreach net [$block getNets] {
@@ -65,16 +79,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set changed 0
-dict for {name net} $touched {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-}
-puts "nets to route again: $changed"
+puts "nets that the repair touched: [dict size $touched]"
 global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "nets routed again: $rerouted"
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 
 write_db $::env(OUTPUT)

@@ -28,8 +28,11 @@ estimate_parasitics -global_routing
 report_clock_latency
 
 # Repair
+# The global route's parasitics read slews about 5% under the extracted ones: a BUFx10 on 60
+# pins of the partition passed here at 310 ps and read 336 ps after extraction, against the
+# 320 ps limit. Slew and capacitance are repaired here with margins for that.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_hold
 detailed_placement

@@ -35,6 +35,7 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_delay_step 15
 set port_register_window 10
 set port_register_reach 30
+set port_register_leaf_sinks 24
 set port_register_inputs {adc_data* scan_in*}
 set port_register_outputs {phase_code* rx_data* rx_valid rx_marker hist_bin* hist_valid scan_out*}
 

@@ -20,12 +20,12 @@ sdc = ["constraints/cdr_lane_shift.sdc"]
 # front end launches and captures against the clock it supplies
 [[timing.port]]
 name = ["adc_data*"]
-input_ns = [0.0, 0.33]
+input_ns = [0.0, 0.345]
 against = "pin"
 
 [[timing.port]]
 name = ["phase_code*"]
-output_ns = [0.0, 0.37]
+output_ns = [0.0, 0.385]
 against = "pin"
 
 [[timing.port]]
