@@ -135,11 +135,14 @@ build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl flow/report.tcl $(STAGE_
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-build/%/6_final.gds: build/%/6_final.odb
+# The GDS writer reads a copy of the DEF without the router's short path-end stubs, which it
+# would draw shorter than the database holds them (flow/def_for_gds.py).
+build/%/6_final.gds: build/%/6_final.odb flow/def_for_gds.py
+	python3 flow/def_for_gds.py $(@D)/6_final.def $(@D)/6_final_gds.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --reference-dir $(abspath $(@D)) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final_gds.def \
 		-rd in_files="$(CELL_GDS) $(GDS_BLOCKS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1

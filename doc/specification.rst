@@ -815,11 +815,14 @@ Top
 ---
 
 The top was planned at about 180 x 570 um for partitions of 126 x 63 um. With the placed two-tap
-partition the die is 173.2 x 544.3 um (94,290 um2, run T8). The eight partitions stack on the west
+partition the die is 177.6 x 544.3 um (96,643 um2, run T9). The eight partitions stack on the west
 edge, lane 0 at the south, at a pitch of 64.8 um, which is 15 of the partition's 4.32 um M6 strap
 pitches, so that the top's M8 straps meet every partition's supply straps alike. That leaves
 channels of 2.97 um between partitions, well within the 12 um limit, since no top signal runs between them. A 21.6 um
-AHB band sits at the north end and 4.32 um at the south. From west to east each row holds the partition (124 um), a 6 um strip for the bridge's
+AHB band sits at the north end and 4.32 um at the south. West of the partition column, a 3.24 um
+strip of rows holds the top's buffers for the ports wired to the partitions' front-end pins
+(``adc_data``, ``phase_code``, ``lane_rst_n``), since every switching port needs a buffer of the
+top's own; the partition's front-end budgets leave 25 ps for it. From west to east each row then holds the partition (124 um), a 6 um strip for the bridge's
 first synchronizer stages, the deskew SRAM (8.36 x 28 um, orientation R0 so its pins face west to the
 partition), the histogram SRAM (8.36 x 42 um, mirrored to MY so its pins face east), about 24 um of
 row logic and the east edge with the row's 48 bits of ``fec_data``. The AHB pins are on the north
@@ -842,15 +845,16 @@ and then balanced by the flow in three steps (``flow/clock_procs.tcl``):
 
 1. The SRAM clock pins leave the net while the tree is built, because the builder would give them a
    macro tree of their own that runs well ahead of the registers. Each then joins the leaf net that
-   gives it the earliest estimated arrival, counting 1 ps for each micron from the leaf driver.
+   gives it the earliest estimated arrival, counting 1 ps for each micron from the leaf driver, through
+   a buffer halfway along, so that the SRAM's pin and wire do not slow the leaf's registers.
 2. The builder drives the clock gates from a separate tree, so the registers behind a gate come out
    early. Buffers ahead of each gate's clock pin bring the mean of its registers to the median of
    the ungated registers of the same clock.
 3. Each register on a port path that lies more than 10 ps from its clock's mean arrival moves to the
-   leaf net within 30 um whose registers arrive nearest the mean, and one that is still early takes
-   delay buffers at its clock pin.
+   leaf net within 30 um whose registers arrive nearest the mean, if that leaf has fewer than 24
+   sinks, and one that is still early takes delay buffers at its clock pin.
 
-Steps 2 and 3 run again after global routing, because the routed clock nets moved the mean by about
+Steps 2 and 3 run again after global routing, step 3 there with delay buffers only, because the routed clock nets moved the mean by about
 40 ps. The partition's ``core_clk`` pin is a sink with the insertion that its timing view states, so
 the builder balances the partition's registers with the top's. Runs C1 to C4 in ``runs/`` show what
 each step gained.
@@ -864,15 +868,20 @@ Power
 
 The static drop limit of 3% per rail is split into 0.8% inside a lane and 2.2% at the top, since the
 drops add. The top grid is M8 and M9 straps, with M5 straps over each SRAM to reach its M4 supply
-pins. In the drop analysis the grid is fed at flip-chip bumps no more than 50 um apart, each modelled
+pins. The M5 straps of the top's cells and of the SRAMs reach the M8 straps through M6 and M7 straps
+(0.288 um, 8.64 um pitch; M6 at 4.32 um over the SRAMs), since a via stack straight from M5 to M8
+leaves M6 landings taller than the rules allow and V7 cuts without M7 enclosure. The port strip's
+M8 pieces of VDD run on their own tracks over the partition to the first VDD M9 strap, since the strip
+is narrower than the M9 pitch. In the drop analysis the grid is fed at flip-chip bumps no more than 50 um apart, each modelled
 as points on the M9 straps under its pad, with bumps over the row-slice column. The SRAMs are taken
 at 4 mW (two-port) and 2 mW (single-port), 48 mW in all, which makes the row-slice column the densest
 load of the die at about 1.9 W/mm2 (an estimate). A single feed point per bump reads about 2.7% there,
 which is why each bump is spread over its pad.
 
 The M9 straps are 1.6 um wide at a 21.6 um pitch, VDD and VSS alternating. Each rail's bumps stand
-in columns over every other strap of that rail, 43.2 um apart, and 50 um apart along a column, with
-the VSS rows offset by 25 um from the VDD rows: 44 VDD and 40 VSS bumps on the 173.2 x 544.3 um die.
+in columns over every other strap of that rail, 43.2 um apart, and over every strap of that rail
+above the SRAM and row-slice column (21.6 um apart there), 50 um apart along a column, with the VSS
+rows offset by 25 um from the VDD rows: 55 VDD and 60 VSS bumps on the 177.6 x 544.3 um die.
 Each bump feeds its strap at the pad's centre and 6 um above and below it. ``flow/bumps.tcl`` writes
 these points from the top's grid into ``signoff/edasich_cdr_bumps.toml``, which the top's sign-off
 configuration includes. The partition is fed at its M6 pins.
@@ -894,8 +903,8 @@ Sizes and margins
                                              126 x 63 um for three
    SRAM area        4,682 um2                8 x 234.1 um2 (64x64) plus 8 x 351.1 um2 (256x32)
    top own cells    about 2,000 um2          12,000 cells at about 0.17 um2
-   die              173.2 x 544.3 um         partition stack, SRAM column and row logic as above
-                                             (run T8); planned about 180 x 570 um
+   die              177.6 x 544.3 um         port strip, partition stack, SRAM column and row logic
+                                             as above (run T9); planned about 180 x 570 um
    SRAM power       48 mW                    8 x 4 mW plus 8 x 2 mW
    deskew capacity  85 words, 2,040 symbols  64 rows of 64 bits over 48-bit words
    ===============  =======================  ========================================================

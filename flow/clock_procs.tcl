@@ -194,6 +194,8 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
+# Moves change clock nets behind the parasitics estimator's back, which needs a parasitics
+# command to follow them; without one (after global route) only delay buffers are added.
 proc balance_port_registers {prefix parasitics} {
     global clock_delay_buffer clock_delay_step port_register_window port_register_reach \
         port_register_leaf_sinks
@@ -244,7 +246,7 @@ proc balance_port_registers {prefix parasitics} {
                 }
             }
             # Registers behind a clock gate stay on it.
-            if {$best ne "" && [dict exists $leaf_names [$current_net getName]]} {
+            if {$parasitics ne "" && $best ne "" && [dict exists $leaf_names [$current_net getName]]} {
                 $clock_iterm disconnect
                 $clock_iterm connect $best
                 dict set moved_names $name 1
@@ -256,7 +258,6 @@ proc balance_port_registers {prefix parasitics} {
         }
         dict for {name inst} $port_registers {
             if {[lsearch -exact $all_registers $name/CLK] < 0} continue
-            if {$parasitics eq "" && [dict exists $moved_names $name]} continue
             set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
             set count [expr {int(round(($mean - $arrival - $port_register_window / 2.0) / $clock_delay_step))}]
             lassign [$inst getLocation] x y

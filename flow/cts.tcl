@@ -32,6 +32,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # own arrival plus 1 ps for each micron to the pin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set sram_joins {}
 foreach entry $sram_clock_pins {
     lassign $entry iterm root_net
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -55,9 +56,26 @@ foreach entry $sram_clock_pins {
         error "no leaf net for [[$iterm getInst] getName]"
     }
     $iterm connect $best
+    lappend sram_joins [list $iterm $best $pin_x $pin_y]
     puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
+
+# A buffer halfway along each SRAM's wire splits it, so that the SRAM's pin and wire do not slow
+# the leaf's registers: leaves that drove an SRAM 40 to 56 um away read 70 to 130 ps of clock
+# slew at TT. The buffers go in once every SRAM has its leaf and the parasitics follow the new
+# connections.
+estimate_parasitics -placement
+set sram_buffers 0
+foreach join $sram_joins {
+    lassign $join iterm net pin_x pin_y
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    insert_buffer -buffer_cell $clock_sram_buffer \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -buffer_name sram_clock_[incr sram_buffers] -net_name sram_clock_net_$sram_buffers \
+        -location [list [expr {($driver_x + $pin_x) / 2000.0}] [expr {($driver_y + $pin_y) / 2000.0}]]
+}
+puts "$sram_buffers SRAM clock pins buffered halfway to their leaf driver"
 
 # Port budgets count from the registers' mean clock arrival once the tree is built, so the
 # constraints are read again.

@@ -32,13 +32,14 @@ if {$channel > $channel_max} {
 # slice logic by the FEC pins; the AHB region lies north of the rows. A grid of 0.432 um
 # keeps every macro's M4 and M5 pins on the top's tracks.
 set grid 0.432
-set lane_x $west_margin
+set core_margin 1.08
+set strip_right [expr {$core_margin + $port_strip}]
+set lane_x [snap [expr {$strip_right + $macro_halo}] $grid]
 set deskew_x [snap [expr {$lane_x + $lane_width + $deskew_strip}] $grid]
 set histogram_x [snap [expr {$deskew_x + $sram_width + $sram_gap}] $grid]
 set die_width [snap [expr {$histogram_x + $sram_width + $slice_strip + $east_margin}] $grid]
 set rows_top [expr {$south_margin + $partition_count * $pitch}]
 set die_height [snap [expr {$rows_top + $north_height}] 2.16]
-set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -77,8 +78,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep-out over the partition column
-# No top cell stands in the channels or beside a partition's west edge: the column loses its
-# rows and is blocked for placement.
+# No top cell stands in the channels or beside a partition: the column loses its rows and is
+# blocked for placement. West of it, a strip of rows holds the buffers of the ports that are
+# wired to the partitions' front-end pins.
+set column_left [um $strip_right]
 set column_right [um [expr {$lane_x + $lane_width + $macro_halo}]]
 set column_top [um $rows_top]
 foreach row [$block getRows] {
@@ -86,14 +89,17 @@ foreach row [$block getRows] {
     if {[$box xMin] >= $column_right || [$box yMin] >= $column_top} continue
     set site [$row getSite]
     set site_width [$site getWidth]
-    set sites [expr {([$box xMax] - $column_right) / $site_width}]
     set name [$row getName]
     set orient [$row getOrient]
+    set west_sites [expr {($column_left - [$box xMin]) / $site_width}]
+    set east_sites [expr {([$box xMax] - $column_right) / $site_width}]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [expr {[$box xMax] - $sites * $site_width}] [$box yMin] \
-        $orient HORIZONTAL $sites $site_width
+    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] \
+        $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block $name $site [expr {[$box xMax] - $east_sites * $site_width}] [$box yMin] \
+        $orient HORIZONTAL $east_sites $site_width
 }
-odb::dbBlockage_create $block 0 0 $column_right $column_top
+odb::dbBlockage_create $block $column_left 0 $column_right $column_top
 
 # Pins
 # place_pin reports every pin whose centre it moves in by half the pin's length.

@@ -6,7 +6,8 @@
 set partition_count 8
 set channel_min 0.54
 set channel_max 12
-set west_margin 2.16
+# The ports wired to partition pins take their buffers in a strip of rows west of the column.
+set port_strip 3.24
 set south_margin 4.32
 set north_height 21.6
 set east_margin 2.16
@@ -20,6 +21,9 @@ set signal_layers {M2 M7}
 
 # Power grid
 set strap_pitch 8.64
+set m6_width 0.288
+set m6_pitch 8.64
+set sram_m6_pitch 4.32
 set m7_width 0.288
 set m7_pitch 8.64
 set m8_width 1.6
@@ -35,13 +39,16 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
-set hold_margin 10
+# The SRAMs' 50 ps input hold at every corner left 32 ps misses at FF after repair at 10 ps of
+# margin.
+set hold_margin 20
 set hold_buffer_percent 40
 set hold_protected_inputs {fec_ready}
 # HB3 and HB4 took 156 to 172 ps at the slow corner on SRAM inputs that share their net with the
 # histogram increment, so the top's hold repair keeps to the two smaller delay cells.
 set hold_delay_cells {*/HB1xp67* */HB2xp67*}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_sram_buffer BUFx8_ASAP7_75t_L
 set clock_delay_step 15
 set port_register_window 10
 set port_register_reach 30

@@ -133,6 +133,39 @@ VDD = [
     ["M9", 143.480, 519.000],
     ["M9", 143.480, 525.000],
     ["M9", 143.480, 531.000],
+    ["M9", 165.080, 19.000],
+    ["M9", 165.080, 25.000],
+    ["M9", 165.080, 31.000],
+    ["M9", 165.080, 69.000],
+    ["M9", 165.080, 75.000],
+    ["M9", 165.080, 81.000],
+    ["M9", 165.080, 119.000],
+    ["M9", 165.080, 125.000],
+    ["M9", 165.080, 131.000],
+    ["M9", 165.080, 169.000],
+    ["M9", 165.080, 175.000],
+    ["M9", 165.080, 181.000],
+    ["M9", 165.080, 219.000],
+    ["M9", 165.080, 225.000],
+    ["M9", 165.080, 231.000],
+    ["M9", 165.080, 269.000],
+    ["M9", 165.080, 275.000],
+    ["M9", 165.080, 281.000],
+    ["M9", 165.080, 319.000],
+    ["M9", 165.080, 325.000],
+    ["M9", 165.080, 331.000],
+    ["M9", 165.080, 369.000],
+    ["M9", 165.080, 375.000],
+    ["M9", 165.080, 381.000],
+    ["M9", 165.080, 419.000],
+    ["M9", 165.080, 425.000],
+    ["M9", 165.080, 431.000],
+    ["M9", 165.080, 469.000],
+    ["M9", 165.080, 475.000],
+    ["M9", 165.080, 481.000],
+    ["M9", 165.080, 519.000],
+    ["M9", 165.080, 525.000],
+    ["M9", 165.080, 531.000],
 ]
 VSS = [
     ["M9", 3.080, 44.000],
@@ -255,4 +288,64 @@ VSS = [
     ["M9", 132.680, 494.000],
     ["M9", 132.680, 500.000],
     ["M9", 132.680, 506.000],
+    ["M9", 154.280, 44.000],
+    ["M9", 154.280, 50.000],
+    ["M9", 154.280, 56.000],
+    ["M9", 154.280, 94.000],
+    ["M9", 154.280, 100.000],
+    ["M9", 154.280, 106.000],
+    ["M9", 154.280, 144.000],
+    ["M9", 154.280, 150.000],
+    ["M9", 154.280, 156.000],
+    ["M9", 154.280, 194.000],
+    ["M9", 154.280, 200.000],
+    ["M9", 154.280, 206.000],
+    ["M9", 154.280, 244.000],
+    ["M9", 154.280, 250.000],
+    ["M9", 154.280, 256.000],
+    ["M9", 154.280, 294.000],
+    ["M9", 154.280, 300.000],
+    ["M9", 154.280, 306.000],
+    ["M9", 154.280, 344.000],
+    ["M9", 154.280, 350.000],
+    ["M9", 154.280, 356.000],
+    ["M9", 154.280, 394.000],
+    ["M9", 154.280, 400.000],
+    ["M9", 154.280, 406.000],
+    ["M9", 154.280, 444.000],
+    ["M9", 154.280, 450.000],
+    ["M9", 154.280, 456.000],
+    ["M9", 154.280, 494.000],
+    ["M9", 154.280, 500.000],
+    ["M9", 154.280, 506.000],
+    ["M9", 175.880, 44.000],
+    ["M9", 175.880, 50.000],
+    ["M9", 175.880, 56.000],
+    ["M9", 175.880, 94.000],
+    ["M9", 175.880, 100.000],
+    ["M9", 175.880, 106.000],
+    ["M9", 175.880, 144.000],
+    ["M9", 175.880, 150.000],
+    ["M9", 175.880, 156.000],
+    ["M9", 175.880, 194.000],
+    ["M9", 175.880, 200.000],
+    ["M9", 175.880, 206.000],
+    ["M9", 175.880, 244.000],
+    ["M9", 175.880, 250.000],
+    ["M9", 175.880, 256.000],
+    ["M9", 175.880, 294.000],
+    ["M9", 175.880, 300.000],
+    ["M9", 175.880, 306.000],
+    ["M9", 175.880, 344.000],
+    ["M9", 175.880, 350.000],
+    ["M9", 175.880, 356.000],
+    ["M9", 175.880, 394.000],
+    ["M9", 175.880, 400.000],
+    ["M9", 175.880, 406.000],
+    ["M9", 175.880, 444.000],
+    ["M9", 175.880, 450.000],
+    ["M9", 175.880, 456.000],
+    ["M9", 175.880, 494.000],
+    ["M9", 175.880, 500.000],
+    ["M9", 175.880, 506.000],
 ]
