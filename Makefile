@@ -209,7 +209,8 @@ early_lane: $(LANE)/3_place.odb
 early_top: $(TOP)/3_place.odb
 	signoff run signoff/edasich_cdr.toml --early $(TOP)/3_place.odb --out build/signoff/ci_edasich_cdr_early -j 8
 
-# Sign-off of both levels and the own checks, from whatever the build holds; run it as
+# Sign-off of both levels and the own checks, from whatever the build holds, with each run's
+# figures recorded in runs/signoff.csv; run it as
 # 'make -k signoff' from a clean checkout to rebuild everything first. The top's run needs the
 # partition's, since its levels check reads that report.
 .PHONY: signoff signoff_lane signoff_top handoff
@@ -217,10 +218,10 @@ early_top: $(TOP)/3_place.odb
 signoff: signoff_lane signoff_top reports scan_shift shift_hold four_state check_floorplan
 
 signoff_lane: $(LANE)/6_final.gds
-	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8
+	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8 --record
 
 signoff_top: $(TOP)/6_final.gds signoff/edasich_cdr_bumps.toml | signoff_lane
-	signoff run signoff/edasich_cdr.toml --out build/signoff/edasich_cdr -j 8
+	signoff run signoff/edasich_cdr.toml --out build/signoff/edasich_cdr -j 8 --record
 
 # Hand-off views for chip integration
 HANDOFF := build/handoff

@@ -851,8 +851,9 @@ and then balanced by the flow in three steps (``flow/clock_procs.tcl``):
    early. Buffers ahead of each gate's clock pin bring the mean of its registers to the median of
    the ungated registers of the same clock.
 3. Each register on a port path that lies more than 10 ps from its clock's mean arrival moves to the
-   leaf net within 30 um whose registers arrive nearest the mean, if that leaf has fewer than 24
-   sinks, and one that is still early takes delay buffers at its clock pin.
+   leaf net within 30 um whose registers arrive nearest the mean, if that leaf has fewer than 22
+   sinks (24 in the partition), and one that is still early takes delay buffers at its clock pin.
+   The nets of these buffers are marked as clock nets, so that no later repair buffers them.
 
 Steps 2 and 3 run again after global routing, step 3 there with delay buffers only, because the routed clock nets moved the mean by about
 40 ps. The partition's ``core_clk`` pin is a sink with the insertion that its timing view states, so

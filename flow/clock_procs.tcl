@@ -53,6 +53,18 @@ proc tree_registers {net} {
     return [list $registers $gates]
 }
 
+# Nets that the balance's buffers make are clock nets, so that no repair buffers them as data.
+# insert_buffer returns the buffer, whose name gets a number appended.
+proc mark_clock_buffer {buffer} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            $net setSigType CLOCK
+        }
+    }
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -105,9 +117,10 @@ proc balance_clock_gates {prefix parasitics} {
                 lassign [$gate getLocation] x y
                 for {set index 0} {$index < $count} {incr index} {
                     incr delay_count
-                    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
                         -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count \
-                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+                        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+                    mark_clock_buffer $buffer
                     incr added
                 }
             }
@@ -182,8 +195,8 @@ proc port_registers {} {
     return $port_registers
 }
 
-# Sinks on a clock net. A leaf takes moved registers only up to port_register_leaf_sinks, a few
-# over the tree's cluster size: leaves that took 89 registers broke the clock-pin slew limit.
+# Sinks on a clock net. A leaf takes moved registers only up to port_register_leaf_sinks, about
+# the tree's cluster size: leaves that took 89 registers broke the clock-pin slew limit.
 proc leaf_sinks {net} {
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -263,9 +276,10 @@ proc balance_port_registers {prefix parasitics} {
             lassign [$inst getLocation] x y
             for {set index 0} {$index < $count} {incr index} {
                 incr delay_count
-                insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/CLK] \
+                set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $name/CLK] \
                     -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+                mark_clock_buffer $buffer
                 incr delayed
             }
         }

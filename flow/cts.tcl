@@ -70,10 +70,11 @@ set sram_buffers 0
 foreach join $sram_joins {
     lassign $join iterm net pin_x pin_y
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    insert_buffer -buffer_cell $clock_sram_buffer \
+    set buffer [insert_buffer -buffer_cell $clock_sram_buffer \
         -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
         -buffer_name sram_clock_[incr sram_buffers] -net_name sram_clock_net_$sram_buffers \
-        -location [list [expr {($driver_x + $pin_x) / 2000.0}] [expr {($driver_y + $pin_y) / 2000.0}]]
+        -location [list [expr {($driver_x + $pin_x) / 2000.0}] [expr {($driver_y + $pin_y) / 2000.0}]]]
+    mark_clock_buffer $buffer
 }
 puts "$sram_buffers SRAM clock pins buffered halfway to their leaf driver"
 

@@ -27,9 +27,11 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "extracted: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps" \
     $slew_misses $cap_misses [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+# The extraction drops the router's patches from the wires, so a design that passes goes on as
+# the routed database itself, not as this session's copy.
 if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     puts "nothing to repair: the routed design passes through"
-    write_db $::env(OUTPUT)
+    file copy -force $::env(INPUT) $::env(OUTPUT)
     exit
 }
 

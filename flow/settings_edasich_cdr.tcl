@@ -52,7 +52,7 @@ set clock_sram_buffer BUFx8_ASAP7_75t_L
 set clock_delay_step 15
 set port_register_window 10
 set port_register_reach 30
-set port_register_leaf_sinks 24
+set port_register_leaf_sinks 22
 set port_register_inputs {fec_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hresetn scan_in*}
 set port_register_outputs {fec_data* fec_valid hreadyout hresp hrdata* scan_out*}
 
