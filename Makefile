@@ -215,7 +215,11 @@ early_top: $(TOP)/3_place.odb
 # partition's, since its levels check reads that report.
 .PHONY: signoff signoff_lane signoff_top handoff
 
-signoff: signoff_lane signoff_top reports scan_shift shift_hold four_state check_floorplan
+# The own checks read the final layouts, so they follow the sign-off runs in a make of their own,
+# which runs whether or not a sign-off run failed.
+signoff:
+	status=0; $(MAKE) signoff_lane signoff_top || status=1; \
+	$(MAKE) reports scan_shift shift_hold four_state check_floorplan || status=1; exit $$status
 
 signoff_lane: $(LANE)/6_final.gds
 	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8 --record

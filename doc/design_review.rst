@@ -65,8 +65,10 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - The SRAM column draws about 1.9 W/mm2, and with each bump as one feed point the top's drop
        reads about 2.7%, over its share.
      - serious
-     - Bumps at most 50 um apart over the column, each modelled as points on the M9 straps under its
-       pad, M5 straps over each SRAM, and the split moved to 0.8% lane and 2.2% top.
+     - Bumps at most 50 um apart, with a column on every M9 strap of each rail over the SRAM and
+       row-slice column, each modelled as points on the M9 straps under its pad, M5 straps over
+       each SRAM joined to the M8 straps through M6 and M7 straps, and the split moved to 0.8% lane
+       and 2.2% top.
      - ``ir`` check of the sign-off run at both levels
    * - R8
      - The FEC registers of eight rows span about 500 um, so a tree with 100 ps of skew puts the end

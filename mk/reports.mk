@@ -87,12 +87,14 @@ REPORT_FAILS := build/reports/fails
 
 reports_fail: flat_timing_fails clock_tree_fails gray_bus_fails figures_fails
 
-# The top with core_clk's setup uncertainty 200 ps too large
+# The top with core_clk's setup uncertainty 200 ps too large, and a front end that takes 520 ps
+# of the phase code's cycle instead of 360
 flat_timing_fails:
 	mkdir -p $(REPORT_FAILS)
-	! LEVEL=edasich_cdr CHECK_SDC=checks/flat_timing_fails.sdc $(call report_inputs,slow) REPORTS=$(REPORT_FAILS) \
-		$(REPORT_STA) checks/flat_timing.tcl > $(REPORT_FAILS)/flat_timing.log
+	! LEVEL=edasich_cdr CHECK_SDC=checks/flat_timing_fails.sdc PHASE_CODE_EXTERNAL_PS=520 $(call report_inputs,slow) \
+		REPORTS=$(REPORT_FAILS) $(REPORT_STA) checks/flat_timing.tcl > $(REPORT_FAILS)/flat_timing.log
 	grep '^FAIL  setup' $(REPORT_FAILS)/flat_timing.log
+	grep '^FAIL  phase_code' $(REPORT_FAILS)/flat_timing.log
 
 # The placed lane, before its clock tree
 clock_tree_fails: ESTIMATE_STAGE := 3_place

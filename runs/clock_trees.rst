@@ -129,3 +129,38 @@ partition's own verdict. The own flat reports on T8 read ``core_clk`` at 317 to 
 with 34 ps of skew, and every Gray bus at 109 ps with at most 15 ps of spread. Flat timing read
 -7.4 ps of setup on a scan input under the functional-mode chain budget given after the build,
 and -15.8 ps of hold at FF on ``hclk`` shift paths.
+
+L8: the lane from a clean checkout
+==================================
+
+L8 is the lane built by ``make`` in a fresh clone with the scripts of commit a30da52: slew and
+capacitance repair with 10% margins at global route, the ECO stage that passes a clean design
+through, and front-end budgets that leave the top 25 ps for its port buffer (``adc_data`` input
+345 ps, ``phase_code`` output 385 ps). The placement measured 56.8% and +25.3 ps with ideal clocks,
+the clock tree stage 58.5% (589 hold buffers), global route +2.2 ps and +10.0 ps of hold, and
+detailed routing on 12 threads converged in 8 iterations (10,242 markers after the first). The ECO
+stage read no slew or capacitance miss, +16.8 ps of setup and +5.3 ps of hold on its extraction,
+and passed the routed database through.
+
+Its first sign-off failed on three things, each traced and fixed without a new route:
+
+- The ECO stage had written its own session's copy of the database, after ``extract_parasitics``,
+  which drops the router's patches: sign-off's ``routing`` check then read 8,186 M2 minimum-area
+  markers, and ``drc`` 11,825 V1 enclosures. The stage now copies the routed database itself.
+- ``lvs`` found three M2 wires of the database missing from the GDS, each 6 nm long, at the ends
+  of paths that close with a 3 nm stub of extension 0 after a collinear segment. The database
+  gives each segment its own rectangle with the default extension, so the segment before the stub
+  reaches 6 nm past the stub's end; the GDS writer draws the path as one polygon with the stub's
+  extension of 0. ``flow/def_for_gds.py`` drops such stubs from the copy of the DEF that the GDS is
+  written from, which draws exactly the database's metal; it dropped these three.
+- The pending row for the partition's slew miss of L7 no longer had a miss under it.
+
+The later commits changed ``flow/cts.tcl`` and ``flow/clock_procs.tcl`` only where a level has
+SRAMs, moves port registers at global route or adds delay buffers, none of which the lane does (its
+logs show 0 moves and 0 delay buffers at both stages), so L8's clock tree and routed databases
+were kept (``make -t``) and the stages from the ECO on were run again. Sign-off of L8
+(``build/signoff/cdr_lane``, configuration of commit f8bacdd) ended in **SIGNOFF PASS**: setup
++16.8 ps and hold +5.3 ps in both modes at every corner, no electrical miss, static drop 0.40%
+(VDD) and 0.26% (VSS), 17.8 mW, DRC, LVS and routing clean, 26,809 cells. The own reports on L8:
+``lane_clk`` insertion 255.9 ps and skew 35.5 ps, ``core_clk`` 74.2 ps and 3.6 ps, Gray buses
+108.7 ps and 12.5 ps of spread at the slow corner, 58.6% utilization and 0.1% SLVT.
