@@ -123,31 +123,25 @@ set_output_delay -max $scan_delay {*}$tester [scan_ports out 32]
 set_output_delay -min 0 {*}$tester [scan_ports out 32]
 
 # Scan enable
-# The tester drives scan_en from its own 200 MHz shift clock, 500 to 600 ps after the edge. The
-# flow times it from a virtual clock of that period that is not asynchronous to the others and
-# bounds it to 3500 ps, since it never switches at the functional rate: the tree across the die
-# took about 1,500 ps and each partition's own scan_en paths about 950 ps of it. Shift mode, where the shift clocks come from that same
-# tester, times it from each clock's mean arrival, like the other port budgets; scan_en is left
-# free there, so that the gated registers get a shift clock and their shift paths are timed.
-# Functional mode holds it at 0 and has no scan clock.
-if {![info exists scan_shift]} {
+# The tester drives scan_en from its own 200 MHz shift clock, 500 to 600 ps after the edge, and
+# the shift clocks come from the same tester, so scan_en is timed from a virtual clock of that
+# period that is not asynchronous to the others. In sign-off shift mode the virtual clock's edge
+# stands at the registers' mean core_clk arrival of the corner, from which every port budget of
+# the top counts. scan_en is left free in the flow and in shift mode, so that the gated registers
+# get a shift clock and their shift paths are timed and repaired. The flow bounds it to 3500 ps,
+# since it never switches at the functional rate: the tree across the die took about 1,500 ps and
+# each partition's own scan_en paths about 950 ps of it. Functional mode holds it at 0 and has no
+# scan clock.
+if {![info exists scan_shift] || $scan_shift} {
     create_clock -name scan_clk -period 5000
+    if {[info exists scan_shift]} {
+        set_clock_latency [mean_clock_arrival core_clk] [get_clocks scan_clk]
+    }
     set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
     set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
+}
+if {![info exists scan_shift]} {
     set_max_delay 3500 -from [get_ports scan_en]
-} elseif {$scan_shift} {
-    set shift_clocks [concat core_clk hclk [lmap lane $lanes {string cat lane${lane}_clk}]]
-    foreach clock $shift_clocks {
-        set_input_delay -max 600 {*}[at_mean_arrival $clock] -add_delay [get_ports scan_en]
-        set_input_delay -min 500 {*}[at_mean_arrival $clock] -add_delay [get_ports scan_en]
-    }
-    # Each register takes scan_en against its own clock's copy of the tester edge; a copy taken
-    # against another clock is no path of the tester's, and would otherwise fall under that
-    # pair's crossing bound below.
-    foreach clock $shift_clocks {
-        set others [lsearch -all -inline -not -exact $shift_clocks $clock]
-        set_false_path -from [get_clocks $clock] -through [get_ports scan_en] -to [get_clocks $others]
-    }
 }
 
 # Crossings

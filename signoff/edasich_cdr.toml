@@ -59,7 +59,7 @@ name = ["hresetn"]
 input_ns = [0.0, 1.1]
 
 # The tester drives scan_en 500 to 600 ps after its shift clock's edge, which sign-off counts
-# from the registers' mean clock arrival
+# from the registers' mean clock arrival, like every port budget of the top
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
