@@ -128,10 +128,8 @@ set_output_delay -min 0 {*}$tester [scan_ports out 32]
 # period that is not asynchronous to the others. In sign-off shift mode the virtual clock's edge
 # stands at the registers' mean core_clk arrival of the corner, from which every port budget of
 # the top counts. scan_en is left free in the flow and in shift mode, so that the gated registers
-# get a shift clock and their shift paths are timed and repaired. The flow bounds it to 3500 ps,
-# since it never switches at the functional rate: the tree across the die took about 1,500 ps and
-# each partition's own scan_en paths about 950 ps of it. Functional mode holds it at 0 and has no
-# scan clock.
+# get a shift clock and their shift paths are timed and repaired. Functional mode holds it at 0
+# and has no scan clock.
 if {![info exists scan_shift] || $scan_shift} {
     create_clock -name scan_clk -period 5000
     if {[info exists scan_shift]} {
@@ -140,8 +138,13 @@ if {![info exists scan_shift] || $scan_shift} {
     set_input_delay -max 600 -clock scan_clk [get_ports scan_en]
     set_input_delay -min 500 -clock scan_clk [get_ports scan_en]
 }
+# The flow runs the functional clocks, against which the shift clock has no common period, so it
+# bounds scan_en instead. The partitions' falling-edge ADC registers take scan_en half a shift
+# cycle after the tester's edge: 2500 ps less the 150 ps shift uncertainty and about 450 ps of
+# mean core_clk arrival at the slow corner, where that edge stands. A bound of 3500 ps left a
+# tree of 1.5 ns that missed this by 1.4 ns in shift mode.
 if {![info exists scan_shift]} {
-    set_max_delay 3500 -from [get_ports scan_en]
+    set_max_delay 1900 -from [get_ports scan_en]
 }
 
 # Crossings
