@@ -73,14 +73,16 @@ add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 # M5 straps across each SRAM meet its M4 supply pins, and M6 and M7 straps carry them to the
-# M8 straps above, as in the core grid.
+# M8 straps above, as in the core grid but four times as dense: at the core grid's pitch the
+# current of a deskew SRAM (4 mW) crossed on one M7 strap of each rail, and its supply pin read
+# 3.8% (VDD) and 4.3% (VSS) of drop.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
     -voltage_domains CORE -halo $macro_halo -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing [expr {$sram_m6_pitch / 2 - $m6_width}] \
     -pitch $sram_m6_pitch -offset [expr {$sram_m6_pitch / 4}]
-add_pdn_stripe -grid srams -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid srams -layer M7 -width $m7_width -spacing [expr {$sram_m7_pitch / 2 - $m7_width}] \
+    -pitch $sram_m7_pitch -offset [expr {$sram_m7_pitch / 4}]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

@@ -23,7 +23,8 @@ set signal_layers {M2 M7}
 set strap_pitch 8.64
 set m6_width 0.288
 set m6_pitch 8.64
-set sram_m6_pitch 4.32
+set sram_m6_pitch 2.16
+set sram_m7_pitch 2.16
 set m7_width 0.288
 set m7_pitch 8.64
 set m8_width 1.6
