@@ -28,12 +28,19 @@ with 12.
    T7     top        detailed place    167.6 x 509.8    +2.6      0         +15.9    not routed    --     2,803.1 cells, 60,623.3 macros
    T8     top        global route      173.2 x 544.3    -24.8     -1,199    +10.0    0             --     --
    T8     top        GDS, sign-off     173.2 x 544.3    +10.4     0         -32.0    0             978    3,589.6 cells, 65,848.8 macros
+   L8     cdr_lane   global route      123.7 x 61.8     +2.2      0         +10.0    0             --     --
+   L8     cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
+   T9     top        global route      177.6 x 544.3    +0.4      0         +20.0    0             --     --
+   T9     top        GDS, sign-off     177.6 x 544.3    -1,413    -5,526    +1.2     0             0      3,950.6 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
 first lane with scan cells and clock trees; it was stopped in detailed routing because the lane's
 read data register was then changed (see ``clock_trees.rst``). L7 is the current RTL. T8 is the top
 with views of L7 taken after its clock tree stage, so that the top could be routed while L7 was.
+L8 and T9 were built by ``make`` in a fresh clone, the top with L8's final views (see
+``clock_trees.rst`` for the commits). T9's setup row is its worst, in shift mode, on ``scan_en``
+into the partitions; functional setup is met at every corner.
 
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7) and ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
@@ -44,5 +51,6 @@ Outline at RTL freeze
 
 With the frozen RTL (commit 7ac663e) the partition's core is 122.58 x 60.75 um (225 rows) in a
 die of 123.66 x 61.83 um (7,645.9 um2), which the placement fills to 56.8% and the clock trees and
-repairs to 58.5% (run L7; 58.6% on the final layout without fill). The top's partition pitch is
-64.8 um and its die 173.232 x 544.32 um (94,292 um2), with channels of 2.97 um (run T8).
+repairs to 58.5% (runs L7 and L8; 58.6% on the final layout without fill). The top's partition
+pitch is 64.8 um and its die 177.552 x 544.32 um (96,645 um2) with the port strip, with channels
+of 2.97 um (run T9; 173.232 um wide in T8, before the strip).

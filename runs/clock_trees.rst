@@ -164,3 +164,45 @@ were kept (``make -t``) and the stages from the ECO on were run again. Sign-off 
 (VDD) and 0.26% (VSS), 17.8 mW, DRC, LVS and routing clean, 26,809 cells. The own reports on L8:
 ``lane_clk`` insertion 255.9 ps and skew 35.5 ps, ``core_clk`` 74.2 ps and 3.6 ps, Gray buses
 108.7 ps and 12.5 ps of spread at the slow corner, 58.6% utilization and 0.1% SLVT.
+
+T9: the top from a clean checkout
+=================================
+
+T9 is the top built by ``make`` in the same clone with the flow of commit f8bacdd and L8's final
+views: a strip of rows west of the partitions for the buffers of the 1,231 ports wired to partition
+pins (the die grows to 177.6 x 544.3 um), M6 and M7 straps between the M5 and M8 straps in the core
+and SRAM grids, bump columns on every M9 strap of each rail over the SRAM and row-slice column, each
+SRAM's clock pin buffered halfway to its leaf driver, a cap of 22 sinks on the leaves that take
+moved port registers, the balance's buffers marked as clock nets, and a hold margin of 20 ps. The
+clock tree stage moved 30 ``core_clk`` and 44 ``hclk`` port registers, added 155 and 57 delay
+buffers and 755 hold buffers; global route read +0.4 ps of setup and +20.0 ps of hold with no
+overflow; detailed routing converged in 7 iterations (7,684 markers after the first). The ECO stage
+read no slew or capacitance miss, +7.3 ps of setup and +1.2 ps of hold on its extraction, and passed
+the routed database through.
+
+Sign-off of T9 (``build/signoff/edasich_cdr``, configuration of commit 0115ed7) passed functional
+setup (+7.3 ps at SS) and hold (+1.2 ps) at every corner, electrical (every port buffered), DRC (no
+marker in the 198 windows drawn), LVS, routing, grid, structure, the ``scan_en`` budget counted from
+the mean ``core_clk`` arrival, crossings, equivalence, the RTL comparison, gate simulation, bench,
+coverage, mutants, and power (137.6 mW). The rows for electrical, DRC and ``sdc`` in ``tb/pending``
+had nothing left under them. It missed:
+
+- shift-mode setup, -1,413 ps at SS: ``scan_en`` reaches the partitions' pins through a tree of
+  about 1.5 ns, which the flow's 3,500 ps bound allowed, and the partitions take it at their
+  falling-edge ADC registers half a shift cycle after the tester's edge;
+- static drop, 3.81% (VDD) and 4.30% (VSS) at the deskew SRAMs' supply pins, where the current of
+  each deskew SRAM crossed on one M7 strap per rail (up to 3.5 mA in one M6 to M7 via stack);
+- clock-pin slew at TT, 16 of 4,677 pins up to 159 ps, on ``hclk`` leaves that the tree builder
+  spread over up to 200 um of the deskew strip;
+- the ``levels`` check, open because the partition's run had been started at the same moment and had
+  emptied its folder; ``signoff run --only levels`` after it passed.
+
+The own reports on T9 and L8, flat: ``core_clk`` insertion 447.0 ps at SS over all 4,333 sinks with
+101.9 ps of skew (96.9 ps over the top's own 3,653), every ``laneN_clk`` at 258.7 ps with 35.6 ps of
+skew, flat hold met at both corners (+2.5 ps SS, +1.2 ps FF) and every phase code within its budget
+from ``laneN_clk`` at the pin (+34.2 ps). Flat setup missed by 76.8 ps at SS from the ``scan_in``
+ports of partitions 4 to 7 into their first falling-edge ADC register, under the nominal 50 ps
+functional-mode chain budget.
+
+Commits 9054f34 (a ``scan_en`` bound of 1,900 ps from the half shift cycle) and c073028 (M6 and M7
+straps at 2.16 um over each SRAM) follow from these misses; run T10 rebuilds the top with them.

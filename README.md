@@ -15,34 +15,39 @@ the final GDS with KLayout (`flow/gds_picture.py`).
 
 ## Targets and results
 
-Both levels were taken through scan, clock trees, routing and GDS and through a full `signoff run`.
-The design is **not signed off**: both levels end in SIGNOFF FAIL, with the misses listed below and in
-`tb/pending`. Figures come from run L7 (lane) and run T8 (top) in `runs/`, built with the scripts of
-commit be132a2 and the fill-cell fix of commit a33edda; T8's clock tree and routing used views of
-L7 taken after its clock tree stage, and its final timing the final views. Sign-off figures are
-from `signoff run` at the configurations of commit 53e7485 (slow corner SS 0.63 V 100 C, fast FF, extracted
-parasitics, 5% OCV); "own" marks the project's scripts in `checks/`. The top's `structure` check
-failed in that run on 27 AHB inputs that the slave never reads, as the interface states; they are
-now listed under `[[allow]]`, and `signoff run --only structure` passes.
+Both levels were built by `make` in a fresh clone, through scan, clock trees, routing and GDS, and
+through a full `signoff run` in both modes. **The lane partition is signed off (SIGNOFF PASS, run
+L8). The top is not**: it ends in SIGNOFF FAIL on the misses below, each listed in `tb/pending`.
 
-| target | limit | lane partition | top | source |
+Figures come from run L8 (lane) and run T9 (top) in `runs/`. L8 was built with the flow of commit
+a30da52, and its ECO, final and GDS stages again with that of commit f8bacdd; T9 was built with the
+flow of commit f8bacdd and L8's final views. Sign-off figures are from `signoff run` at the
+configurations of commit 0115ed7 (slow corner SS 0.63 V 100 C, fast FF, extracted parasitics, 5%
+OCV); "own" marks the project's scripts in `checks/`, run on the same layouts. Commits 9054f34 and
+c073028, after T9, change the top's flow for its two largest misses; run T10, which rebuilds the
+top with them, had not finished at this commit.
+
+| target | limit | lane partition (L8) | top (T9) | source |
 |---|---|---|---|---|
 | throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
-| setup slack, every mode and corner | 0 or more | +12.4 ps | +10.4 ps | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +8.5 ps | **-32.0 ps** at FF, 101 endpoints (SRAM input hold) | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 403 ps (slow), 256 ps (fast) | own `clock_tree`, slow |
-| core_clk skew, partitions included | 100 ps or less | 3 ps | 86 ps (slow), 65 ps (fast), over 4,333 sinks | own `clock_tree`, slow |
-| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 253 ps, 34 ps | 254 ps, 34 ps in each instance | own `clock_tree`, slow |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 15 ps (slow); 56 ps, 9 ps (fast) | 109 ps, 15 ps in each instance (slow) | own `gray_bus` |
-| static IR drop | 0.8% lane, 2.2% top | 0.59% | **3.14% VDD, 4.60% VSS** at the deskew SRAMs | sign-off `ir` |
+| setup slack, functional mode, every corner | 0 or more | +16.8 ps | met (worst setup is in shift mode) | sign-off `slack` |
+| setup slack, shift mode, every corner | 0 or more | met | **-1,413 ps** at SS on `scan_en` into the partitions | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +5.3 ps | met | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 447 ps (slow), 280 ps (fast), over all 4,333 sinks | own `clock_tree` |
+| core_clk skew, partitions included | 100 ps or less | 4 ps | **101.9 ps** (slow), 70.5 ps (fast) | own `clock_tree` |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 256 ps, 36 ps | 259 ps, 36 ps in each instance | own `clock_tree`, slow |
+| clock-pin slew at TT | 60 ps or less | met | **16 of 4,677 pins over, worst 159 ps** | sign-off `clocks` |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast) | GRAY | own `gray_bus` |
+| phase code from `laneN_clk` at its pin | 360 ps external | | +34 ps of slack in every partition (slow) | own `flat_timing` |
+| static IR drop | 0.8% lane, 2.2% top | 0.40% | **3.81% VDD, 4.30% VSS** at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% | 58.6% | | own `figures` |
 | top channels | 12 um or narrower | | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | 1.8% | own `figures` |
-| slew, capacitance, port buffers | no violation | 18 pins 16 ps over at FF | **1,231 ports without a top buffer; 2 pins 25 ps over at SS** | sign-off `electrical` |
-| DRC, LVS, routing | clean | clean | **978 DRC markers** (M6 maximum width, V7 enclosure) at the SRAM grid's via stacks; routing and LVS clean | sign-off `drc`, `lvs`, `routing` |
+| SLVT share of cells | 32% or less | 0.1% | SLVT | own `figures` |
+| slew, capacitance, port buffers | no violation | met | met | sign-off `electrical` |
+| DRC, LVS, routing | clean | clean | clean: no DRC marker in the 198 windows drawn, no routing marker, LVS clean | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
-| power at the workload | (reported) | 17.8 mW | 136.6 mW | sign-off `power` |
+| power at the workload | (reported) | 17.8 mW | 137.6 mW | sign-off `power` |
 
 ## What is closed and what is open
 
@@ -50,48 +55,47 @@ Closed at this commit:
 - The RTL is frozen: the last RTL change is commit 7ac663e (the lane's read data keeps its value
   across a lane reset). The specification, interface and design review in `doc/`, the bit-exact
   model in `model/`, and benches that pass at both levels with 100% (lane) and 98% (top) of lines
-  and branches covered and all mutant bars met (lane 30 of 30, top 26 of 30 and 18 of 20).
+  and branches covered and all mutant bars met.
+- The lane partition: signed off at full size (L8), with setup, hold, electrical, clocks, DRC,
+  LVS, routing, drop, crossings, equivalence, gate simulation, bench, coverage and mutants passed.
 - Scan at both levels by the project's own scripts (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`),
-  33 chains at the top, the longest 1,063 registers; the own scan shift simulation traces and
-  shifts all of them through the 30,489 scan registers of the final layout, and every scan register
-  has a shift-mode hold check (own `shift_hold`: 3,257 in the lane, 4,433 of the top's own).
-- Clock trees with clock-gate balance, SRAM clock pins on the register tree and port-register
-  balance (`flow/clock_procs.tcl`), routing to GDS at both levels, the partition abstract and its
-  timing views, the power grid up to M9 with bump feed points, and the lane's sign-off apart from
-  the misses below.
-- The own checks of the statement: flat timing, clock insertion and skew per instance, Gray bus
-  delay and spread, utilization, channels and SLVT share, the scan shift simulation, the
-  shift-mode hold check and the four-state run, each seen failing once on a bad input
-  (`make reports_fail`, `scan_shift_fails`, `shift_hold_fails`, `four_state_fails`,
-  `check_floorplan_fails`).
+  33 chains at the top; the own scan shift simulation shifts all of them through the final
+  layout, and every scan register has a shift-mode hold check (own `shift_hold`).
+- The top's port buffers (a strip of rows west of the partitions), its M6 and M7 straps between
+  the M5 and M8 straps (no DRC marker left at the SRAM grid), the `scan_en` budget counted from the
+  mean `core_clk` arrival like every other port budget, its hold at every corner, and its
+  clock-pin slew apart from the 16 pins below.
+- The ECO stage (`flow/eco.tcl`): it reads the routed design on extracted parasitics at both
+  corners and passes it through when nothing misses, as both levels did; otherwise it repairs and
+  routes the whole design again on the global route's guides.
+- The own checks of the statement: flat timing (now with the phase code counted from `laneN_clk`
+  at its pin), clock insertion and skew per instance, Gray bus delay and spread, utilization,
+  channels and SLVT share, the scan shift simulation, the shift-mode hold check and the
+  four-state run, each seen failing once on a bad input (`make reports_fail`, `scan_shift_fails`,
+  `shift_hold_fails`, `four_state_fails`, `check_floorplan_fails`).
+- `make signoff` rebuilt both levels in a fresh clone and ran both sign-offs and the own checks
+  (see `runs/clock_trees.rst` for the two stages that were kept across commits).
 
 Open (each stands in `tb/pending` with its figure and cause):
-- `cdr_lane:electrical`: one net of the FFE reaches 336 ps of slew at FF against 320 ps. The ECO
-  stage (`flow/eco.tcl`) repaired it on extracted parasitics, but its incremental detailed route ran
-  away and was stopped, so the routed lane is the one before the ECO. This is the lane's only
-  failing check: with the scan port budgets given since that run, `sdc` passes there too.
-- `edasich_cdr:slack`: hold misses at TT and FF (-32 ps at FF), partition outputs into the deskew
-  SRAMs' 50 ps input hold. They need the same ECO stage.
-- `edasich_cdr:electrical`: the 1,231 ports wired straight to partition pins have no buffer of the
-  top's; `flow/resize.tcl` must buffer them, which needs the top rerun from placement.
-- `edasich_cdr:clocks`: clock-pin slew up to 250 ps at TT against 60 ps on 610 pins, left by the
-  port-register balance, which moves registers between leaf nets and adds delay buffers without a
-  clock net repair after it.
-- `edasich_cdr:ir`: static drop of 3.14% (VDD) and 4.60% (VSS) against the top's 2.2%, at the
-  deskew SRAMs; the SRAM column needs a denser grid or more bumps.
-- `edasich_cdr:sdc`: `scan_en` is timed from a virtual tester clock, which sign-off counts from the
-  mean `core_clk` arrival, so its budget reads differently at each corner.
-- `edasich_cdr:drc`: 822 M6 maximum-width and 156 V7 enclosure markers where the SRAM grid's M5
-  straps join the M8 straps through M6 and M7; the via stack needs its own cut pitch and size.
-- `edasich_cdr:levels`: follows from the lane's electrical miss.
-- Own flat timing of T8: setup -7.4 ps on a scan input under the functional-mode chain budget given
-  after the build, and hold -15.8 ps at FF on `hclk` shift paths.
-- Not measured or not reached: the phase-code budget counted from `laneN_clk` at its pin, and the
-  deskew's marker-flag realignment (no bench reaches it at legal marker spacing).
-- Both levels must be rebuilt by `make signoff` from a clean checkout with the committed scripts;
-  L7 and T8 were built stage by stage (T8 with early partition views), and the functional-mode
-  chain budget changed after them.
-- CI takes about 40 minutes, over the 20 aimed at, mostly in the top's mutants and the two placements.
+- `edasich_cdr:slack`: shift-mode setup of -1,413 ps at SS on `scan_en` into the partitions, which
+  take it at their falling-edge ADC registers half a shift cycle after the tester's edge. The
+  flow bounded `scan_en` at 3,500 ps, so repair built a 1.5 ns tree; the bound is now 1,900 ps
+  (commit 9054f34), not yet run to sign-off.
+- `edasich_cdr:ir`: static drop of 3.81% (VDD) and 4.30% (VSS) against 2.2%, at the deskew SRAMs'
+  supply pins: at the core grid's M7 pitch a deskew SRAM's 4 mW crossed on one M7 strap per rail.
+  The SRAM grid now has M6 and M7 straps at 2.16 um (commit c073028), not yet run to sign-off.
+- `edasich_cdr:clocks`: 16 of 4,677 clock pins over the 60 ps slew limit at TT, worst 159 ps, on
+  `hclk` leaves that the tree builder spread over up to 200 um of the deskew strip.
+- `core_clk_skew`: the own flat clock report reads 101.9 ps of `core_clk` skew at SS over all
+  4,333 sinks, partitions included, against 100 ps; the top's own registers spread 96.9 ps.
+- `edasich_cdr:levels` was open in T9's full run only because the partition's run had been started
+  at the same moment; `signoff run --only levels` after it passed.
+- Own flat timing: functional-mode setup of -76.8 ps at SS from `scan_in` ports into the
+  partitions' falling-edge ADC registers (the first cells of each partition's chain 0), under the
+  nominal 50 ps functional-mode chain budget; hold is met at both corners.
+- Not reached by a bench: the deskew's marker-flag realignment (at legal marker spacing a slip
+  realigns through the overflow first).
+- CI takes about 35 minutes, over the 20 aimed at, mostly in the top's mutants and the two placements.
 
 ## Building and testing
 
@@ -102,13 +106,14 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state run and its failing case, the flow through placement of both levels (the top
 against views of the placed partition), `signoff run --early` on each placed level and the
-floorplan check with its failing case. It took about 40 minutes here, over the 20 aimed at,
-mostly in the top's mutants.
+floorplan check with its failing case.
 
-`make -k signoff` builds both levels to GDS (about 1.5 hours for the lane and 1.5 for the top on
-15 cores), runs `signoff run` at both levels and the own checks, and writes their results under
-`build/signoff` and `build/reports`. `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and
-SDC for chip integration in `build/handoff`.
+`make -k signoff` builds both levels to GDS (about 65 minutes for the lane and 90 for the top on
+15 cores), runs `signoff run` at both levels with `--record` (figures into `runs/signoff.csv`),
+then the own checks, and writes their results under `build/signoff` and `build/reports`.
+`make reports_fail` and the other `*_fails` targets show each own check failing on a bad input.
+`make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in
+`build/handoff`.
 
 Tools the project needs: the `signoff` command (the project's sign-off), Yosys, OpenROAD and OpenSTA,
 KLayout, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the ASAP7 platform of the
@@ -123,7 +128,7 @@ installed flow (`$FLOW_HOME/platforms/asap7`), used by path.
 | `tb/` | lane and top benches, `tb/pending` |
 | `tests/cases/` | vectors written by `model/make_vectors.py` |
 | `constraints/` | SDC by level and mode, in ps and fF |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the GDS's DEF copy and the floorplan check |
 | `checks/`, `mk/` | the project's own checks and their make targets |
 | `signoff/`, `designs/`, `design.json` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review |
