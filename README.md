@@ -38,12 +38,12 @@ top with them, had not finished at this commit.
 | core_clk skew, partitions included | 100 ps or less | 4 ps | **101.9 ps** (slow), 70.5 ps (fast) | own `clock_tree` |
 | lane_clk insertion and skew, each partition | 350 ps, 80 ps | 256 ps, 36 ps | 259 ps, 36 ps in each instance | own `clock_tree`, slow |
 | clock-pin slew at TT | 60 ps or less | met | **16 of 4,677 pins over, worst 159 ps** | sign-off `clocks` |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast) | GRAY | own `gray_bus` |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast) | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast), in each instance | own `gray_bus` |
 | phase code from `laneN_clk` at its pin | 360 ps external | | +34 ps of slack in every partition (slow) | own `flat_timing` |
 | static IR drop | 0.8% lane, 2.2% top | 0.40% | **3.81% VDD, 4.30% VSS** at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% | 58.6% | | own `figures` |
 | top channels | 12 um or narrower | | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | SLVT | own `figures` |
+| SLVT share of cells | 32% or less | 0.1% | 0.5% | own `figures` |
 | slew, capacitance, port buffers | no violation | met | met | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean: no DRC marker in the 198 windows drawn, no routing marker, LVS clean | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
