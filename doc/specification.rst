@@ -541,15 +541,20 @@ There are two modes. In ``func`` every clock runs at its own period. In ``shift`
 name and port and runs at 5 ns, and no chain mixes clocks, so no lockup latch is needed. OpenSTA
 passes no rising edge through an ``ICGx1`` whose test enable is held at 1, so holding ``scan_en``
 would leave every gated register untimed in shift and without hold repair. The flow's SDC therefore
-leaves ``scan_en`` and ``test_mode`` free, and bounds the ``scan_en`` tree to 2,000 ps because it
-never switches at the functional rate. The sign-off ``func`` mode holds both at 0 by case analysis.
+leaves ``scan_en`` and ``test_mode`` free, and bounds ``scan_en`` because it never switches at the
+functional rate: to 2,000 ps in the partition, and at the top to 1,900 ps, the half shift cycle in
+which the partitions' falling-edge ADC registers take it (2,500 ps less the 150 ps shift uncertainty
+and about 450 ps of mean ``core_clk`` arrival at the slow corner). Run T9 was built with a top bound
+of 3,500 ps, whose tree of about 1.5 ns missed that half cycle by 1.4 ns in shift. The sign-off ``func`` mode holds both at 0 by case analysis.
 The sign-off ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that the gated
 registers get a shift clock in sign-off too.
 
 The tester drives ``scan_en`` from its own 200 MHz clock, 500 to 600 ps after that clock's edge, and
 it drives every shift clock from the same source. The SDC therefore times ``scan_en`` from a virtual
 clock ``scan_clk`` of 5 ns that is not asynchronous to the others, so ``scan_en`` keeps a setup and a
-hold check at every register in ``shift``.
+hold check at every register in ``shift``. At the top, sign-off counts the budget from the registers'
+mean ``core_clk`` arrival, like every port budget there, so in ``shift`` the virtual clock's edge is
+set at that arrival of the corner (``set_clock_latency`` of ``mean_clock_arrival core_clk``).
 
 Scan
 ----
