@@ -32,6 +32,7 @@ with 12.
    L8     cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
    T9     top        global route      177.6 x 544.3    +0.4      0         +20.0    0             --     --
    T9     top        GDS, sign-off     177.6 x 544.3    -1,413    -5,526    +1.2     0             0      3,950.6 cells, 65,848.8 macros
+   T10    top        global route      177.6 x 544.3    -1.8      -1.8      +20.0    0             --     --
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -43,8 +44,8 @@ L8 and T9 were built by ``make`` in a fresh clone, the top with L8's final views
 into the partitions; functional setup is met at every corner.
 
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
-``top_placement.rst`` (T1 to T7) and ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
-L7 and T8).
+``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
+L8 and T8 to T10) and ``excerpts.rst`` (sign-off and own-check output of L8 and T9).
 
 Outline at RTL freeze
 =====================

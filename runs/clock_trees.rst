@@ -206,3 +206,14 @@ functional-mode chain budget.
 
 Commits 9054f34 (a ``scan_en`` bound of 1,900 ps from the half shift cycle) and c073028 (M6 and M7
 straps at 2.16 um over each SRAM) follow from these misses; run T10 rebuilds the top with them.
+
+T10: the top with the two fixes (in progress)
+=============================================
+
+T10 rebuilds the top from synthesis in a second fresh clone with commits 9054f34 and c073028 and
+L8's views. Global route read -1.8 ps of setup (``scan_en`` into partition 7 against the new
+1,900 ps bound) and +20.0 ps of hold. Its ECO stage read, on the extraction of the routed design,
+55 slew misses (up to 423 ps on a ``scan_en`` branch in row 2), -34.0 ps of setup and -11.4 ps of
+hold (histogram SRAM inputs), repaired them (one buffer, one threshold swap, 238 hold buffers) and
+started routing all 30,236 signal nets again on the guides. That route, the final stage and the
+sign-off of T10 had not finished when these records were written.

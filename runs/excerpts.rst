@@ -1,0 +1,138 @@
+================
+Report excerpts
+================
+
+Excerpts of the sign-off and own-check output of runs L8 and T9 (see ``clock_trees.rst``), copied
+from the runs' console output; the full reports stay in ``build/signoff`` and ``build/reports``.
+
+L8, ``signoff run signoff/cdr_lane.toml``
+============================================
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    6 of 6 items passed, 73 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  lvs          7 of 7 items passed, 211 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  equiv        5 of 5 items passed, 368 s
+    PASS  routing      6 of 6 items passed, 478 s
+    PASS  crossings    12 of 12 items passed, 486 s
+    PASS  coverage     3 of 3 items passed, 492 s
+    PASS  parasitics   3 of 3 items passed, 635 s
+    PASS  electrical   13 of 13 items passed, 635 s
+    PASS  slack        33 of 33 items passed, 636 s
+    PASS  corners      11 of 11 items passed, 636 s
+    PASS  bench        13 of 13 items passed, 867 s
+    PASS  gatesim      18 of 18 items passed, 872 s
+    PASS  clocks       16 of 16 items passed, 937 s
+    PASS  constrained  19 of 19 items passed, 937 s
+    PASS  exceptions   3 of 3 items passed, 937 s
+    PASS  sdc          23 of 23 items passed, 938 s
+    PASS  power        4 of 4 items passed, 987 s
+    PASS  ir           2 of 2 items passed, 1099 s
+    PASS  rtl          5 of 5 items passed, 1130 s
+    PASS  drc          3 of 3 items passed, 1147 s
+    PASS  mutants      2 of 2 items passed, 1158 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+T9, ``signoff run signoff/edasich_cdr.toml``
+===============================================
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  design       14 of 14 items passed, 105 s
+    FAIL  electrical   13 of 14 items passed, 198 s
+            fail pending/*: nothing fails under the pending row edasich_cdr:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 202 s
+            fail setup/shift/SS: -1.413 ns (at least 0), scan_en to u_lane6/scan_en; 7 of 16247 endpoints miss, by 5.526 ns in all [open]
+            fail setup/shift/TT: -0.72965 ns (at least 0), scan_en to u_lane6/scan_en; 5 of 16247 endpoints miss, by 1.994 ns in all [open]
+            fail setup/shift/FF: -0.37644 ns (at least 0), scan_en to u_lane6/scan_en; 3 of 16247 endpoints miss, by 0.7717 ns in all [open]
+    PASS  corners      11 of 11 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  grid         7 of 7 items passed, 263 s
+    PASS  bench        23 of 23 items passed, 568 s
+    PASS  crossings    10 of 10 items passed, 624 s
+    PASS  power        12 of 12 items passed, 720 s
+    PASS  routing      6 of 6 items passed, 846 s
+    PASS  coverage     3 of 3 items passed, 879 s
+    PASS  lvs          7 of 7 items passed, 1029 s
+    PASS  macros       15 of 15 items passed, 1087 s
+            fail drop/VDD: 3.8054 % (at most 2.2), 26.6 mV at u_deskew_sram1.u_macro (145.444, 100.32) [open]
+            fail drop/VSS: 4.3036 % (at most 2.2), 30.1 mV at u_deskew_sram6.u_macro (145.444, 424.32) [open]
+    PASS  exceptions   3 of 3 items passed, 1314 s
+            fail slew/func/TT: 159.39 ps (at most 60), row[0].u_bridge.u_row_sync.stage1_reg[2]$_DFF_P_/CLK; 16 of 4677 pins over [open]
+            fail slew/shift/TT: 159.39 ps (at most 60), row[0].u_bridge.u_row_sync.stage1_reg[2]$_DFF_P_/CLK; 16 of 4677 pins over [open]
+    PASS  constrained  19 of 19 items passed, 1314 s
+    FAIL  sdc          31 of 32 items passed, 1317 s
+            fail pending/*: nothing fails under the pending row edasich_cdr:sdc: remove the row
+    PASS  gatesim      22 of 22 items passed, 1350 s
+    PASS  rtl          6 of 6 items passed, 1366 s
+    PASS  mutants      2 of 2 items passed, 2769 s
+    FAIL  drc          3 of 4 items passed, 3441 s
+            fail pending/*: nothing fails under the pending row edasich_cdr:drc: remove the row
+            fail cdr_lane: no run of its own has judged this GDS; see 'signoff help levels' [open]
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL edasich_cdr (not signed off): 22 passed; failed: drc, electrical, sdc; open: ir, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Own checks on L8 and T9 (``make reports scan_shift shift_hold four_state check_floorplan``)
+===========================================================================================
+
+::
+
+    FAIL  setup WNS -76.8 ps, TNS -208.7 ps
+    PASS  hold  WNS 2.5 ps, TNS 0.0 ps
+    PASS  phase_code lane 0: arrival 481.7 ps after lane0_clk at its pin, slack 34.2 ps (360 ps external)
+    PASS  hold  WNS 1.2 ps, TNS 0.0 ps
+    PASS  core_clk   all          insertion 74.2 ps (at most 120), skew 3.6 ps (at most 100), 85 sinks
+    PASS  core_clk   all          insertion 44.8 ps (at most 120), skew 3.8 ps (at most 100), 85 sinks
+    PASS  core_clk   edasich_cdr  insertion 447.0 ps (at most 590), skew 96.9 ps (at most 100), 3653 sinks
+    FAIL  core_clk   all          insertion 447.0 ps (at most 590), skew 101.9 ps (at most 100), 4333 sinks
+    PASS  lane0_clk  u_lane0      insertion 258.7 ps (at most 350), skew 35.6 ps (at most 80), 3212 sinks
+    PASS  core_clk   edasich_cdr  insertion 279.8 ps (at most 590), skew 70.5 ps (at most 100), 3653 sinks
+    PASS  core_clk   all          insertion 279.8 ps (at most 590), skew 70.5 ps (at most 100), 4333 sinks
+    PASS  lane0_clk  u_lane0      insertion 149.4 ps (at most 350), skew 18.4 ps (at most 80), 3212 sinks
+    PASS  cdr_lane  write  delay 108.7 ps (at most 700), spread 10.5 ps (at most 120)
+    PASS  cdr_lane  read   delay 106.5 ps (at most 700), spread 12.5 ps (at most 120)
+    PASS  cdr_lane  write  delay 56.1 ps (at most 700), spread 5.5 ps (at most 120)
+    PASS  cdr_lane  read   delay 55.2 ps (at most 700), spread 7.0 ps (at most 120)
+    PASS  u_lane0   write  delay 108.7 ps (at most 700), spread 10.5 ps (at most 120)
+    PASS  u_lane0   read   delay 106.5 ps (at most 700), spread 12.5 ps (at most 120)
+    PASS  u_lane0   write  delay 56.1 ps (at most 700), spread 5.5 ps (at most 120)
+    PASS  u_lane0   read   delay 55.2 ps (at most 700), spread 7.0 ps (at most 120)
+    PASS  slvt-share   0.1% of 29333 cells (at most 32%)
+    PASS  utilization  58.6% (target 58 +- 2)
+    PASS  slvt-share   0.5% of 29549 cells (at most 32%)
+    PASS  channels     8 partitions, widest channel 2.97 um (at most 12)
+    scan inputs checked 3257, with a hold check 3257, without 0
+    scan inputs checked 4433, with a hold check 4433, without 0
+    four_state: PASS: every checked control output of both levels is known after reset
+    PASS  utilization            56.8% (target 58 +- 2)
+    PASS  channels               8 partitions, widest channel 2.97 um (at most 12)
+
+Scan shift simulation (``make scan_shift``)
+===========================================
+
+::
+
+    scan shift passed on 4 chains
+    scan shift passed on 33 chains

@@ -19,13 +19,15 @@ Both levels were built by `make` in a fresh clone, through scan, clock trees, ro
 through a full `signoff run` in both modes. **The lane partition is signed off (SIGNOFF PASS, run
 L8). The top is not**: it ends in SIGNOFF FAIL on the misses below, each listed in `tb/pending`.
 
-Figures come from run L8 (lane) and run T9 (top) in `runs/`. L8 was built with the flow of commit
+Figures come from run L8 (lane) and run T9 (top) in `runs/` (their sign-off and own-check output
+in `runs/excerpts.rst`). L8 was built with the flow of commit
 a30da52, and its ECO, final and GDS stages again with that of commit f8bacdd; T9 was built with the
 flow of commit f8bacdd and L8's final views. Sign-off figures are from `signoff run` at the
 configurations of commit 0115ed7 (slow corner SS 0.63 V 100 C, fast FF, extracted parasitics, 5%
 OCV); "own" marks the project's scripts in `checks/`, run on the same layouts. Commits 9054f34 and
 c073028, after T9, change the top's flow for its two largest misses; run T10, which rebuilds the
-top with them, had not finished at this commit.
+top with them, had not finished at this commit: its ECO stage found 55 slew misses and -34 ps of
+setup and -11.4 ps of hold on the extraction, repaired them and was routing the design again.
 
 | target | limit | lane partition (L8) | top (T9) | source |
 |---|---|---|---|---|
