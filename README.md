@@ -97,7 +97,8 @@ Open (each stands in `tb/pending` with its figure and cause):
   nominal 50 ps functional-mode chain budget; hold is met at both corners.
 - Not reached by a bench: the deskew's marker-flag realignment (at legal marker spacing a slip
   realigns through the overflow first).
-- CI takes about 35 minutes, over the 20 aimed at, mostly in the top's mutants and the two placements.
+- CI took 33 minutes in a clean clone of this commit's scripts, over the 20 aimed at, mostly in the top's
+  mutants and the two placements.
 
 ## Building and testing
 
