@@ -41,3 +41,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 9
+
+# outline at RTL freeze: 123.66 x 61.83 um, the die that 58% placed utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 7646

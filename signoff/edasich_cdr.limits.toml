@@ -75,3 +75,9 @@ fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 425.0
+
+# outline at RTL freeze: 177.552 x 544.32 um, eight partitions of 123.66 x 61.83 um at a 64.8 um
+# pitch with the SRAM, deskew and row-slice columns east of them
+[[goal]]
+figure = "die_area_um2"
+max = 96650
