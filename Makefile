@@ -45,23 +45,50 @@ $(TOP)/%: export MACROS := fakeregfile_64x64 fakeram7_256x32
 $(TOP)/%: export BLOCKS := cdr_lane
 $(TOP)/%: export BLACKBOXES := cdr_lane
 
+# Stages follow their inputs by content
+# Each committed input has a checksum under build/sums that is rewritten only when the file's
+# content changes, and each stage depends on those checksums, not on the files: a fresh checkout
+# gives every file a new date, and a cached build/ then reruns only the stages whose scripts,
+# settings, constraints, netlist or views changed. The thread counts are pinned the same way,
+# since a result repeats exactly only at the count that made it.
+SUMS := build/sums
+sum = $(patsubst %,$(SUMS)/%.sum,$(1))
+
+$(SUMS)/%.sum: %
+	@mkdir -p $(@D)
+	@md5sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SUMS)/make_%.var: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 # ABC maps both levels to core_clk's 888 ps, the shortest functional period.
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
 
-$(LANE)/1_synth.v: $(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS)
+$(LANE)/1_synth.v: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS))
 	mkdir -p $(@D)
 	ABC_PERIOD=888 OUTPUT=$@ yosys -q -l $(@:.v=.log) -c flow/synth.tcl
 
-$(TOP)/1_synth.v: $(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS)
+$(TOP)/1_synth.v: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS))
 	mkdir -p $(@D)
 	ABC_PERIOD=888 OUTPUT=$@ yosys -q -l $(@:.v=.log) -c flow/synth.tcl
 
 # Floorplan, taps and power grid
-# Every stage follows the shared loader and its level's settings.
+# Every stage follows the shared loader, its level's settings and constraints, and the pinned
+# thread count.
 LOAD := flow/load.tcl
-STAGE_DEPS = $(LOAD) flow/settings_%.tcl
-$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v flow/floorplan_partition.tcl flow/settings_cdr_lane.tcl constraints/cdr_lane.sdc $(LOAD)
+STAGE_DEPS = $(call sum,$(LOAD) flow/settings_%.tcl constraints/%.sdc) $(SUMS)/make_THREADS.var
+ROUTE_DEPS = $(STAGE_DEPS) $(SUMS)/make_ROUTE_THREADS.var
+LANE_DEPS := $(subst %,cdr_lane,$(STAGE_DEPS))
+TOP_DEPS := $(subst %,edasich_cdr,$(STAGE_DEPS))
+
+$(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(call sum,flow/floorplan_partition.tcl) $(LANE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_partition.tcl
 
 # The top follows the partition's views by content: the abstract sets its floorplan and the
@@ -79,61 +106,61 @@ $(TOP)/lane_timing.copy: $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib 
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/floorplan_top.tcl flow/settings_edasich_cdr.tcl constraints/edasich_cdr.sdc $(LOAD) $(TOP)/lane_abstract.copy \
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(call sum,flow/floorplan_top.tcl) $(TOP_DEPS) $(TOP)/lane_abstract.copy \
 		| $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
 
-build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb flow/tapcell.tcl $(STAGE_DEPS)
+build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb $(call sum,flow/tapcell.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/tapcell.tcl
 
-$(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb flow/pdn_partition.tcl $(LOAD) flow/settings_cdr_lane.tcl
+$(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb $(call sum,flow/pdn_partition.tcl) $(LANE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_partition.tcl
 
-$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb flow/pdn_top.tcl $(LOAD) flow/settings_edasich_cdr.tcl
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb $(call sum,flow/pdn_top.tcl) $(TOP_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_top.tcl
 
 # Scan flops, before placement
-build/%/2_4_scan.odb: build/%/2_3_pdn.odb flow/scan_swap.tcl $(STAGE_DEPS)
+build/%/2_4_scan.odb: build/%/2_3_pdn.odb $(call sum,flow/scan_swap.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
 
 # Placement, with the chains stitched on the global placement
-build/%/3_1_global_place.odb: build/%/2_4_scan.odb flow/global_place.tcl $(STAGE_DEPS)
+build/%/3_1_global_place.odb: build/%/2_4_scan.odb $(call sum,flow/global_place.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
 
-build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl flow/scan_chains_%.tcl $(STAGE_DEPS)
+build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb $(call sum,flow/scan_stitch.tcl flow/scan_chains_%.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_stitch.tcl
 
-build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb flow/resize.tcl $(STAGE_DEPS)
+build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb $(call sum,flow/resize.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/resize.tcl
 
-build/%/3_place.odb: build/%/3_3_resize.odb flow/detail_place.tcl flow/report.tcl $(STAGE_DEPS)
+build/%/3_place.odb: build/%/3_3_resize.odb $(call sum,flow/detail_place.tcl flow/report.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_place.tcl
 
 # Clock trees and routing
 # Repair from the clock tree on loads the slow and the fast corner.
 $(TOP)/4_cts.odb: $(TOP)/lane_timing.copy
 
-build/%/4_cts.odb: build/%/3_place.odb flow/cts.tcl flow/clock_procs.tcl flow/report.tcl $(STAGE_DEPS)
+build/%/4_cts.odb: build/%/3_place.odb $(call sum,flow/cts.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
 
-build/%/5_1_global_route.odb: build/%/4_cts.odb flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl $(STAGE_DEPS)
+build/%/5_1_global_route.odb: build/%/4_cts.odb $(call sum,flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
-build/%/5_2_route.odb: build/%/5_1_global_route.odb flow/detail_route.tcl $(STAGE_DEPS)
+build/%/5_2_route.odb: build/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(ROUTE_DEPS)
 	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
 		-log $(@:.odb=.log) flow/detail_route.tcl
 
-build/%/5_3_eco.odb: build/%/5_2_route.odb flow/eco.tcl flow/clock_procs.tcl $(STAGE_DEPS)
+build/%/5_3_eco.odb: build/%/5_2_route.odb $(call sum,flow/eco.tcl flow/clock_procs.tcl) $(ROUTE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco.tcl
 
 # Threshold swaps on the routed design, which leave its wires valid; two sessions, since the
 # extraction drops the router's patches from the wires (flow/eco_swap.tcl)
-build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb flow/eco_swap.tcl $(STAGE_DEPS)
+build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 
-build/%/6_final.odb: build/%/5_4_eco_swap.odb flow/final.tcl flow/report.tcl $(STAGE_DEPS)
+build/%/6_final.odb: build/%/5_4_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 # GDS from the final DEF and the kit's cell layouts
@@ -143,7 +170,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 # The GDS writer reads a copy of the DEF without the router's short path-end stubs, which it
 # would draw shorter than the database holds them (flow/def_for_gds.py).
-build/%/6_final.gds: build/%/6_final.odb flow/def_for_gds.py
+build/%/6_final.gds: build/%/6_final.odb $(call sum,flow/def_for_gds.py)
 	python3 flow/def_for_gds.py $(@D)/6_final.def $(@D)/6_final_gds.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --reference-dir $(abspath $(@D)) \
@@ -166,14 +193,14 @@ $(TOP)/%: export GDS_BLOCKS := $(abspath $(LANE)/6_final.gds)
 LANE_VIEWS ?= 6_final
 views: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 
-$(LANE)/cdr_lane_%.lib: $(LANE)/$(LANE_VIEWS).odb flow/views.tcl
+$(LANE)/cdr_lane_%.lib: $(LANE)/$(LANE_VIEWS).odb $(call sum,flow/views.tcl) $(LANE_DEPS) $(SUMS)/make_LANE_VIEWS.var
 	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
 
-$(LANE)/cdr_lane.lef: $(LANE)/$(LANE_VIEWS).odb flow/abstract.tcl
+$(LANE)/cdr_lane.lef: $(LANE)/$(LANE_VIEWS).odb $(call sum,flow/abstract.tcl) $(LANE_DEPS) $(SUMS)/make_LANE_VIEWS.var
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
 
 # Bump feed points for the top's drop analysis, generated from its grid and committed
-signoff/edasich_cdr_bumps.toml: $(TOP)/2_3_pdn.odb flow/bumps.tcl
+signoff/edasich_cdr_bumps.toml: $(TOP)/2_3_pdn.odb $(call sum,flow/bumps.tcl)
 	DESIGN=edasich_cdr DESIGN_JSON=design.json BUILD_DIR=$(TOP) MACROS="fakeregfile_64x64 fakeram7_256x32" \
 		BLOCKS=cdr_lane INPUT=$< OUTPUT=$@ $(OPENROAD) flow/bumps.tcl
 
@@ -238,10 +265,10 @@ HANDOFF := build/handoff
 
 # The top's own views for the chip: its abstract and a timing view of each corner, written from
 # the routed top as the partition's are, each corner in a session of its own.
-$(TOP)/edasich_cdr_%.lib: $(TOP)/6_final.odb flow/views.tcl
+$(TOP)/edasich_cdr_%.lib: $(TOP)/6_final.odb $(call sum,flow/views.tcl) $(TOP_DEPS)
 	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
 
-$(TOP)/edasich_cdr.lef: $(TOP)/6_final.odb flow/abstract.tcl
+$(TOP)/edasich_cdr.lef: $(TOP)/6_final.odb $(call sum,flow/abstract.tcl) $(TOP_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
 
 TOP_VIEWS := $(TOP)/edasich_cdr.lef $(TOP)/edasich_cdr_slow.lib $(TOP)/edasich_cdr_typical.lib $(TOP)/edasich_cdr_fast.lib
