@@ -21,4 +21,38 @@ if {[llength [get_cells -quiet clkbuf*]] > 0} {
     set_propagated_clock [all_clocks]
 }
 
+# Input edges
+# The level's parent holds every net into a data input to 60 ps, and the view states that bound
+# as each input pin's max_transition, so the parent's repair keeps to it and its sign-off checks
+# it. Setup checks and delays from the inputs are written for that edge, hold checks for an ideal
+# one, which is the sharper bound for hold.
+set input_transition 60
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -max $input_transition $data_inputs
+set_input_transition -min 0 $data_inputs
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUTPUT)
+
+# Input pin limits
+set data_names {}
+foreach port $data_inputs {
+    lappend data_names [get_full_name $port]
+}
+set view [open $::env(OUTPUT)]
+set lines [split [read $view] \n]
+close $view
+set view [open $::env(OUTPUT) w]
+set group ""
+foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\(} $line]} {
+        set group $line
+    }
+    puts $view $line
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && [string match *pin(* $group]} {
+        set name [regsub {^\s*pin\("?([^")]*)"?\).*} $group {\1}]
+        if {[lsearch -exact $data_names $name] >= 0} {
+            puts $view "${indent}max_transition : $input_transition;"
+        }
+    }
+}
+close $view
