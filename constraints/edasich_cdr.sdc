@@ -92,8 +92,12 @@ set_false_path -hold -from $asynchronous_inputs
 # Scan
 # Chains 3N to 3N+2 pass through lane N on laneN_clk, chains 24 to 31 hold each row's core_clk
 # registers and chain 32 the hclk registers. The tester's budgets count from each clock's mean
-# arrival, like the other port budgets. They apply while the chains shift; in functional mode the
-# tester does not sample scan_out, so the chain ports keep a nominal 50 ps.
+# arrival, like the other port budgets, and apply while the chains shift.
+# In functional mode the chip's test access logic holds the chain inputs steady and ignores the
+# outputs, yet the ports keep a nominal 50 ps there. The library conditions the scan flops' scan
+# input checks on scan enable, but OpenSTA applies them whatever scan_en holds, so the chain
+# inputs stay timed in that mode. A chain's first register in each partition is a falling-edge
+# ADC register, half a lane_clk cycle from the port.
 set scan_delay [expr {[info exists scan_shift] && $scan_shift ? 300 : 50}]
 proc scan_ports {direction chains} {
     set names {}

@@ -34,14 +34,16 @@ estimates.
 Limits of the timing views
 --------------------------
 
-The views are written without port drivers and with ideal input edges, and their setup and hold
-constraints are scalars. A neighbour that drives a pin with a slow edge therefore sees more delay
-inside the level than the view states. The top meets this at its own partitions: in run T9 the wire
-from a ``scan_in`` port on the south edge reached partition 4's chain-0 pin with 147 ps of slew,
-where the partition's input buffer took 115 ps to drive its 17 fF wire, and the flat run missed that
-chain's first register by 51 ps, while the view's check at the pin, in the flow's estimate of run
-T10, had about 220 ps to spare (``tb/pending``, ``flat_timing``). Drive every input of the block with a sharp edge, or time the chip flat on the
-netlists and SPEF.
+The views are written without port drivers, and their setup and hold constraints are scalars. Each
+data input carries ``max_transition : 60`` (ps), and its setup checks and delays are written for an
+edge of that transition, its hold checks for an ideal edge. The chip must therefore hold every net
+into a data input of the block to 60 ps at every corner. Its sign-off checks that limit from the
+views, and within it the views' setup figures are not optimistic. A slower edge costs more inside the
+level than the view states: in run T9 a 147 ps edge at partition 4's ``scan_in[0]`` made the flat run
+miss that chain's first register by 51 ps while the view's check, written for an ideal edge, showed
+about 220 ps to spare. The top holds its own partitions' inputs to the same limit. The clock pins are
+written with ideal edges, and their insertion (``min_clock_tree_path`` and ``max_clock_tree_path``)
+grows by a few picoseconds with the clock's real slew.
 
 Clocks, resets and modes
 ========================
@@ -58,7 +60,8 @@ In ``shift`` every clock port runs at the tester's 200 MHz, ``test_mode`` is hel
 ``scan_en`` comes from the tester 500 to 600 ps after its shift clock's edge. The block has 33
 chains (``scan_in[3N+2:3N]`` for lane N's ``laneN_clk`` chains, ``scan_in[24+N]`` for lane N's and
 row N's ``core_clk`` chain, ``scan_in[32]`` for ``hclk``), each on one clock, so no lockup latch is
-needed between them; the chain ports are on the south edge.
+needed between them. Each partition's chain ports and its row's ``core_clk`` chain ports sit on the
+east edge among that row's FEC bits, and ``scan_en``, ``test_mode`` and chain 32 on the south edge.
 
 Supply
 ======

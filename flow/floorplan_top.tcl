@@ -154,22 +154,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# FEC word by row on the east edge; the clock, reset and handshake at the middle, where the
-# core_clk trunk starts and fec_ready fans out north and south.
+# FEC word by row on the east edge, each row's word with the chain ports of its partition and
+# row slice; the clock, reset and handshake at the middle, where the core_clk trunk starts and
+# fec_ready fans out north and south. The chain ports sat on the south edge in run T11, up to
+# 500 um from partition 7, and their wires reached the partitions' pins with 200 to 640 ps edges.
 for {set lane 0} {$lane < $partition_count} {incr lane} {
     set row_y [expr {$south_margin + $lane * $pitch}]
     set low [expr {48 * $lane}]
     set names [lrange [bits fec_data*] $low [expr {$low + 47}]]
+    foreach chain [list [expr {3 * $lane}] [expr {3 * $lane + 1}] [expr {3 * $lane + 2}] [expr {24 + $lane}]] {
+        lappend names scan_in\[$chain\] scan_out\[$chain\]
+    }
     spread $names east [expr {$row_y + 2.16}] [expr {$row_y + $lane_height - 2.16}]
 }
 set middle [expr {$south_margin + $partition_count / 2 * $pitch - $channel / 2}]
 spread [bits {core_rst_n fec_valid core_clk fec_ready}] east [expr {$middle - 1.5}] [expr {$middle + 1.5}]
 
-# AHB on the north edge with hclk at its middle, scan on the south edge.
+# AHB on the north edge with hclk at its middle, scan enable, test mode and the hclk chain on the
+# south edge.
 set host [bits {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hreadyout hresp hrdata*}]
 set half [expr {[llength $host] / 2}]
 spread [concat [lrange $host 0 [expr {$half - 1}]] hclk [lrange $host $half end]] north $core_margin [expr {$die_width - $core_margin}]
-spread [bits {scan_en test_mode scan_in* scan_out*}] south [expr {$lane_x + $lane_width}] [expr {$die_width - $core_margin}]
+spread [bits {scan_en test_mode scan_in[32] scan_out[32]}] south [expr {$lane_x + $lane_width}] [expr {$die_width - $core_margin}]
 
 set unplaced 0
 foreach bterm [$block getBTerms] {
