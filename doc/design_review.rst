@@ -118,8 +118,11 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - The read step compares the marker flags of its eight words and realigns when they disagree,
        and a marker spacing above 150 words makes any wrong pairing overflow. At such a spacing a
        slipped lane writes nothing for at least two spacings while it relocks, so the realignment
-       comes through an overflow, and the flag comparison catches shifts that overflow no row.
-     - ``edasich_cdr_tb +test=relock``
+       comes through an overflow. The flag comparison catches shifts that overflow no row, such as
+       words dropped by full elastic buffers while ``core_clk`` is stopped. It acts at the next
+       marker, so the words before it still leave out of step.
+     - ``edasich_cdr_tb +test=relock``, ``edasich_cdr_realign_tb`` at spacings of 1,024 and 151
+       (``make marker_realign``)
    * - C2
      - A sign-off shift mode that holds ``scan_en`` at 1 repeats R11 at sign-off, where the gated
        registers are never checked for shift hold.

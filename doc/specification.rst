@@ -402,10 +402,13 @@ are delivered one symbol off, which the aligner cannot tell from marker errors. 
 acquires again and writes nothing for at least two spacings. The read steps stop, another row
 overflows within 85 words, and the realignment comes through that overflow. Rows that start on a
 marker before the slipped lane writes again overflow once more by the rule above, until all rows start
-on the same marker. The marker-flag comparison stays for shifts that overflow no row, such as a
-relock at a spacing below the rule or a word lost in a full elastic buffer. There its marker word
-reaches the read step one step before or after the others, the flags of that step disagree, and the
-block realigns instead of delivering skewed words.
+on the same marker. The marker-flag comparison stays for shifts that overflow no row. At a legal
+spacing, with the lane clocks within 200 ppm, the only such shift is a word dropped by a full elastic
+buffer, and the buffers fill only while ``core_clk`` is stopped. Lanes whose clock edges fall
+differently around the stop lose different numbers of words, so at the next marker one row's marker
+word reaches the read step one step before or after the others, the flags of that step disagree,
+and the block realigns. The words read between the loss and that marker still leave out of step
+(978 at a spacing of 1,024 in ``edasich_cdr_realign_tb``).
 
 Capacity budget
 ~~~~~~~~~~~~~~~
