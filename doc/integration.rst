@@ -41,9 +41,10 @@ into a data input of the block to 60 ps at every corner. Its sign-off checks tha
 views, and within it the views' setup figures are not optimistic. A slower edge costs more inside the
 level than the view states: in run T9 a 147 ps edge at partition 4's ``scan_in[0]`` made the flat run
 miss that chain's first register by 51 ps while the view's check, written for an ideal edge, showed
-about 220 ps to spare. The top holds its own partitions' inputs to the same limit. The clock pins are
-written with ideal edges, and their insertion (``min_clock_tree_path`` and ``max_clock_tree_path``)
-grows by a few picoseconds with the clock's real slew.
+about 220 ps to spare. The top holds its own partitions' inputs to the same limit. The clock pins'
+insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) is written for a 20 ps edge. It grows
+by about 3 ps for every further 10 ps of slew at the pin (52 ps for an ideal edge, 64 ps for a 40 ps
+edge at the lane's ``core_clk``, slow corner).
 
 Clocks, resets and modes
 ========================

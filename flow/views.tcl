@@ -31,6 +31,17 @@ set data_inputs [all_inputs -no_clocks]
 set_input_transition -max $input_transition $data_inputs
 set_input_transition -min 0 $data_inputs
 
+# The clock pins' insertion is written for a 20 ps edge, about what the parent's own buffer at
+# each pin gives. An ideal edge put the lane's core_clk insertion at 52 ps, where the flat top of
+# run T11 read 65 to 75 ps from the lane's first clock buffer.
+set clock_inputs {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $data_inputs $port] < 0} {
+        lappend clock_inputs $port
+    }
+}
+set_input_transition 20 $clock_inputs
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(OUTPUT)
 
 # Input pin limits
