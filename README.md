@@ -94,14 +94,15 @@ Open (each stands in `tb/pending` with its figure and cause):
   (`doc/integration.rst`); a flow bound on the top's part was tried in T11 and dropped.
 - Not reached by a bench: the deskew's marker-flag realignment (at legal marker spacing a slip
   realigns through the overflow first).
-- CI took 45 minutes in a clean clone of commit 9528c5c at the lowest priority beside a routing
-  run, and 33 minutes alone before it; it aims at 20.
+- CI took 22.6 minutes in a clean clone of commit ca0254c with its steps three at a time, at a
+  reduced priority beside routing runs (load average about 20 on 15 cores), against 40.9 minutes
+  for the same steps one at a time; it aims at 20.
 
 ## Building and testing
 
 The test command, which CI runs, is
 
-    make -k ci LANE_VIEWS=3_place
+    make -k -j 3 --output-sync=target ci LANE_VIEWS=3_place
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state run and its failing case, the flow through placement of both levels (the top
