@@ -143,6 +143,13 @@ $(TOP)/4_cts.odb: $(TOP)/lane_timing.copy
 build/%/4_cts.odb: build/%/3_place.odb $(call sum,flow/cts.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
 
+# The top hangs its partition and SRAM clock pins from the register tree at their targets.
+$(TOP)/4_1_clock_sinks.odb: $(TOP)/4_cts.odb $(call sum,flow/clock_sinks.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(TOP_DEPS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/clock_sinks.tcl
+
+$(TOP)/5_1_global_route.odb: $(TOP)/4_1_clock_sinks.odb $(call sum,flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl) $(TOP_DEPS)
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
+
 build/%/5_1_global_route.odb: build/%/4_cts.odb $(call sum,flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
@@ -159,6 +166,19 @@ build/%/5_3_eco.odb: build/%/5_2_route.odb $(call sum,flow/eco.tcl flow/clock_pr
 build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+
+# The top's clock ECO comes ahead of the threshold swaps, which then see its timing.
+$(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_eco.odb $(call sum,flow/clock_eco.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/clock_eco.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/clock_eco.tcl
+
+$(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_clock_eco.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+
+$(TOP)/6_final.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 build/%/6_final.odb: build/%/5_4_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl

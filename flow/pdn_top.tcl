@@ -78,7 +78,8 @@ add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 # 3.8% (VDD) and 4.3% (VSS) of drop.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
     -voltage_domains CORE -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing 0.072 -pitch 2.16 \
+    -offset $sram_strap_offset
 add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing [expr {$sram_m6_pitch / 2 - $m6_width}] \
     -pitch $sram_m6_pitch -offset [expr {$sram_m6_pitch / 4}]
 add_pdn_stripe -grid srams -layer M7 -width $m7_width -spacing [expr {$sram_m7_pitch / 2 - $m7_width}] \
@@ -176,5 +177,34 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
 }
 puts "port strip: $bridged VDD pieces carried to an M9 strap, $removed M9 slivers removed"
+
+# SRAM column
+# The M9 straps over the SRAM column and the one west of it are widened about their centres,
+# so the bumps on them stay put: the deskew SRAMs draw their current from bump rows up to 25 um
+# away along these straps. pdngen can't draw them itself, since a wider strap at the die's west
+# edge leaves no room for the VDD sliver that it draws beside the port strip. The strap at the
+# east edge stays as it is, inside the die.
+set column_x 1e9
+foreach inst [$block getInsts] {
+    if {[lsearch $::env(MACROS) [[$inst getMaster] getName]] < 0} continue
+    set column_x [expr {min($column_x, [[$inst getBBox] xMin])}]
+}
+set half_width [expr {round($column_m9_width * $dbu / 2)}]
+set die_east [[$block getDieArea] xMax]
+set widened 0
+foreach rail {VDD VSS} {
+    foreach swire [[$block findNet $rail] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$centre < $column_x - round($m9_pitch * $dbu / 2) || $centre + $half_width > $die_east} continue
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {$centre - $half_width}] [$box yMin] \
+                [expr {$centre + $half_width}] [$box yMax] STRIPE
+            odb::dbSBox_destroy $box
+            incr widened
+        }
+    }
+}
+puts "SRAM column: $widened M9 straps widened to $column_m9_width um"
 
 write_db $::env(OUTPUT)

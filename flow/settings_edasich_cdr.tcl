@@ -31,6 +31,12 @@ set m8_width 1.6
 set m9_width 1.6
 set m9_pitch 21.6
 set sram_strap_width 0.12
+# The deck allows M9 up to 4 um wide (M9.W.5).
+set column_m9_width 3.6
+# The sign-off model draws a macro's current at the middle of each M4 pin. At 1.924 um the SRAM
+# grid's VSS and VDD M5 straps lie 0.096 um either side of the middle of the 8.36 um deskew SRAM
+# (fakeregfile_64x64), so each pin carries its current only 0.1 um along M4.
+set sram_strap_offset 1.924
 
 # Placement
 set place_density 0.55
@@ -67,6 +73,30 @@ set port_register_reach 30
 set port_register_leaf_sinks 22
 set port_register_inputs {fec_ready hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready hresetn scan_in*}
 set port_register_outputs {fec_data* fec_valid hreadyout hresp hrdata* scan_out*}
+# Partition and SRAM clock pins of core_clk, hung from the register tree after the tree stage.
+# The estimate of a sink's arrival from a tree net adds a buffer's delay and a wire term to the
+# net's driver arrival; a sink further than twice clock_sink_near from its driver gets its buffer
+# halfway.
+set clock_sink_clock core_clk
+set clock_sink_masters {cdr_lane fakeregfile_64x64 fakeram7_256x32}
+set clock_sink_buffer BUFx8_ASAP7_75t_L
+set clock_sink_buffer_delay 20
+set clock_sink_wire_delay 0.5
+set clock_sink_reach 80
+set clock_sink_near 10
+set clock_sink_window 10
+# In run T11 the SRAM clock pins arrived 23 to 91 ps after the register median, and a trial that
+# hung them at the median read setup 118 ps short at global route on the histogram SRAMs' write
+# data before repair (28 ps after).
+set clock_sink_sram_offset 20
+
+# Clock ECO on the routed design
+# Register leaves and clock pins further than the window from the register median are moved
+# toward it where their slack allows, keeping the margin.
+set clock_eco_clocks {core_clk}
+set clock_eco_window 30
+set clock_eco_margin 10
+set clock_eco_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 # Routing
 set clock_layers {M4 M7}
