@@ -160,22 +160,28 @@ build/%/5_2_route.odb: build/%/5_1_global_route.odb $(call sum,flow/detail_route
 build/%/5_3_eco.odb: build/%/5_2_route.odb $(call sum,flow/eco.tcl flow/clock_procs.tcl) $(ROUTE_DEPS)
 	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco.tcl
+	touch $@
 
 # Threshold swaps on the routed design, which leave its wires valid; two sessions, since the
 # extraction drops the router's patches from the wires (flow/eco_swap.tcl)
+# A design that an ECO stage passes through is copied with its date cut to the second, older
+# than its input, so each ECO stage touches its output.
 build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(STAGE_DEPS)
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+	touch $@
 
 # The top's clock ECO comes ahead of the threshold swaps, which then see its timing.
 $(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_eco.odb $(call sum,flow/clock_eco.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/clock_eco.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/clock_eco.tcl
+	touch $@
 
 $(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_clock_eco.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+	touch $@
 
 $(TOP)/6_final.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
