@@ -72,12 +72,15 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
+# The core grid stops sram_grid_halo short of each SRAM, not at the placement halo: with the
+# placement halo there, no M5 strap reached the row next to a deskew SRAM's halo, whose rails
+# ran 12 um to the next strap and read 2.46% of drop on VSS.
 # M5 straps across each SRAM meet its M4 supply pins, and M6 and M7 straps carry them to the
 # M8 straps above, as in the core grid but four times as dense: at the core grid's pitch the
 # current of a deskew SRAM (4 mW) crossed on one M7 strap of each rail, and its supply pin read
 # 3.8% (VDD) and 4.3% (VSS) of drop.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
-    -voltage_domains CORE -halo $macro_halo -grid_over_boundary
+    -voltage_domains CORE -halo $sram_grid_halo -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing 0.072 -pitch 2.16 \
     -offset $sram_strap_offset
 add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing [expr {$sram_m6_pitch / 2 - $m6_width}] \

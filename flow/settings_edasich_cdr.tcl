@@ -37,6 +37,7 @@ set column_m9_width 3.6
 # grid's VSS and VDD M5 straps lie 0.096 um either side of the middle of the 8.36 um deskew SRAM
 # (fakeregfile_64x64), so each pin carries its current only 0.1 um along M4.
 set sram_strap_offset 1.924
+set sram_grid_halo 0.27
 
 # Placement
 set place_density 0.55
