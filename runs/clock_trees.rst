@@ -315,3 +315,70 @@ The own checks on the same layout, flat with each partition's SPEF on its instan
   (-76.8 ps there), +4.5 ps at FF; flat hold +21.5 ps (SS) and +4.9 ps (FF); every phase code
   +34.2 ps from ``laneN_clk`` at its pin.
 - every Gray pointer bus 108.7 ps and 12.5 ps of spread at most (slow), as in the partition alone.
+
+Clock pin arrivals of T11
+=========================
+
+The own clock-tree check now lists each partition's clock pin (timed at the partition's first
+clock buffer, since the hierarchical pin has no timing node), each SRAM clock pin and the top's
+registers. On T11 at SS (ps from the ``core_clk`` port):
+
+.. table:: T11 core_clk arrivals at SS
+
+   =====================  =====  ======  ======  ======  ================
+   group                  pin    min     median  max     own insertion
+   =====================  =====  ======  ======  ======  ================
+   ``u_lane0``            281.8  346.6   348.3   350.2   64.7 to 68.3
+   ``u_lane1``            286.7  352.1   353.9   355.7   65.4 to 69.0
+   ``u_lane2``            355.7  421.4   423.2   425.0   65.7 to 69.3
+   ``u_lane3``            327.6  397.9   399.6   401.4   70.3 to 73.9
+   ``u_lane4``            313.3  384.0   385.8   387.6   70.7 to 74.3
+   ``u_lane5``            313.8  384.9   386.6   388.5   71.0 to 74.6
+   ``u_lane6``            318.6  383.6   385.3   387.2   65.0 to 68.5
+   ``u_lane7``            300.1  364.7   366.5   368.3   64.7 to 68.3
+   top registers (3,613)  --     328.5   356.5   389.6   --
+   SRAM clock pins (24)   --     379.0   --      447.1   --
+   =====================  =====  ======  ======  ======  ================
+
+The partitions' own insertion (64.7 to 74.6 ps) is 13 to 22 ps more than their view stated (52.2
+ps), which was written for an ideal clock edge; the views now take a 20 ps edge (57.9 ps). The
+partition pins spread over 74 ps because the tree builder gives the partitions a macro tree of
+their own, balanced to the register tree by chains of delay buffers.
+
+T12: the partition and SRAM clock pins as sinks (trial)
+=======================================================
+
+T12 is a trial in a scratch clone, not a build of one commit: L8's routed lane with views written
+by the new ``flow/views.tcl`` (60 ps data edges, ideal clock edges), and the top from synthesis
+with the chain ports on the east edge, through global route with the new clock sink stage
+(``flow/clock_sinks.tcl``, top only, after the tree stage).
+
+After the placement the partitions' ``scan_in`` nets met the views' 60 ps limit, and only the
+``scan_en`` pins of partitions 0 to 2 missed it (217, 190 and 109 ps) on the branch buffer's long
+net; the tree stage's repair mended those. The clock sink stage strips each partition's and
+SRAM's own chain of buffers, removes the 47 buffers of the partitions' macro tree left without
+loads, and hangs each sink through one ``BUFx8`` from the tree net that brings it nearest its
+target, in three passes on the placement's estimate:
+
+.. table:: T12 clock sinks on the placement's estimate (ps, SS)
+
+   ==========================  ================  ===============  ================
+   sinks                       before            after            target
+   ==========================  ================  ===============  ================
+   8 partition pins            295.9 to 362.8    339.6 to 356.0   342.6 (each)
+   24 SRAM clock pins          413.0 to 468.3    384.5 to 405.5   394.7
+   ==========================  ================  ===============  ================
+
+The global route stage then stopped in its timing repair with ``GRT-0228`` (an edge usage of
+65535). With the non-default rules of the nine ``core_clk`` nets that still had one taken off, it
+ran: setup read -118.5 ps before repair (histogram SRAM write data, whose clock now came 30 to 70
+ps earlier than in T11) and -27.7 ps after it, at ``scan_en`` into partition 7 against the flow's
+1,900 ps bound. The same stage without the clock sink stage read -75.6 and -24.5 ps. The clock
+sink stage now takes those rules off, and the SRAM pins aim 20 ps after the register median
+(``clock_sink_sram_offset``), which T11's SRAM pins exceeded by 3 to 71 ps.
+
+The clock ECO (``flow/clock_eco.tcl``, top only, after the ECO stage) was tried on T11's routed
+design. On its extraction it chose 21 edits: 17 SRAM own buffers moved one net up the tree (44 to
+81 ps earlier), where the SRAM's input setup and its outputs' hold left room, and four larger
+buffers where they did not. The partition furthest out (``u_lane2``, +50 ps) stayed, with setup
+-9.8 ps at its inputs.
