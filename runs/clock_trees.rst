@@ -355,7 +355,8 @@ with the chain ports on the east edge, through global route with the new clock s
 
 After the placement the partitions' ``scan_in`` nets met the views' 60 ps limit, and only the
 ``scan_en`` pins of partitions 0 to 2 missed it (217, 190 and 109 ps) on the branch buffer's long
-net; the tree stage's repair mended those. The clock sink stage strips each partition's and
+net. Two were left after the tree stage (106 and 72 ps), and the global route stage's repair
+found two slew misses and put a buffer on each. The clock sink stage strips each partition's and
 SRAM's own chain of buffers, removes the 47 buffers of the partitions' macro tree left without
 loads, and hangs each sink through one ``BUFx8`` from the tree net that brings it nearest its
 target, in three passes on the placement's estimate:
