@@ -171,16 +171,22 @@ build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(ST
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
 
-# The top's clock ECO comes ahead of the threshold swaps, which then see its timing.
+# The top's clock ECO (flow/clock_eco.tcl) is not in the chain: on run T13 its route kept 634
+# M1 and M2 spacing violations through three iterations around the wires that it leaves in
+# place, and it was stopped. The threshold swaps follow the ECO stage directly.
+$(TOP)/5_5_eco_swap.odb: $(TOP)/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+	touch $@
+
+# On its own, the clock ECO runs as 'make clock_eco' and writes 5_4_clock_eco.odb.
+.PHONY: clock_eco
+clock_eco: $(TOP)/5_4_clock_eco.odb
+
 $(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_eco.odb $(call sum,flow/clock_eco.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/clock_eco.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/clock_eco.tcl
-	touch $@
-
-$(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_clock_eco.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
-	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
 
 $(TOP)/6_final.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
