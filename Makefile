@@ -68,16 +68,25 @@ $(SUMS)/make_%.var: FORCE
 FORCE:
 
 # Synthesis
-# ABC maps both levels to core_clk's 888 ps, the shortest functional period.
+# ABC maps both levels to core_clk's 888 ps, the shortest functional period. The design
+# description also lists the bench runs, so a netlist that comes out the same as before is kept
+# with its date, and the stages after it stay as they are.
+KEEP_IF_SAME = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
 
-$(LANE)/1_synth.v: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS))
+$(LANE)/1_synth.v: $(LANE)/1_synth.stamp ;
+$(LANE)/1_synth.stamp: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS))
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$@ yosys -q -l $(@:.v=.log) -c flow/synth.tcl
+	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
+	touch $@
 
-$(TOP)/1_synth.v: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS))
+$(TOP)/1_synth.v: $(TOP)/1_synth.stamp ;
+$(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS))
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$@ yosys -q -l $(@:.v=.log) -c flow/synth.tcl
+	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
+	touch $@
 
 # Floorplan, taps and power grid
 # Every stage follows the shared loader, its level's settings and constraints, and the pinned

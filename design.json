@@ -70,7 +70,8 @@
       "+test=hreset",
       "+test=timeout",
       "+test=histogram",
-      "+test=relock"
+      "+test=relock",
+      "+test=reset_corners"
     ]
   },
   "spec": "doc/specification.rst",

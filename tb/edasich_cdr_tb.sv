@@ -276,6 +276,7 @@ module edasich_cdr_tb;
   int model_phase [LANES];
   int model_code [LANES][MODEL_RING];
   int model_freq_after [LANES][MODEL_RING];
+  int model_votes [LANES][MODEL_RING];
   longint phase_codes_compared = 0;
 
   function automatic void model_start(input int lane);
@@ -323,6 +324,7 @@ module edasich_cdr_tb;
     end
     model_decision[lane] = previous;
     model_x[lane] = '{window[24], window[25]};
+    model_votes[lane][int'(word % MODEL_RING)] = vote_sum;
     freq_sum = longint'(model_freq[lane]) + longint'(vote_sum <<< 7);
     if (freq_sum > 64'sd8388607)
       freq_sum = 8388607;
@@ -339,14 +341,63 @@ module edasich_cdr_tb;
     if (hsel && htrans[1] && hwrite && hreadyout && haddr[15:12] == 4'h1 && haddr[7:2] <= 6'd6 && haddr[11:8] < LANES)
       model_on[haddr[11:8]] = 1'b0;
 
+  // Loop registers of a lane followed edge by edge through its reset. The data path keeps its
+  // state, so the word model runs on and gives the votes. vote_sum, freq, prop and phase take their
+  // reset values from the first edge after the pin falls and leave reset at the third edge after it
+  // rises, which the two stages of reset_sync give.
+  bit edge_model_on [LANES];
+  bit edge_model_valid [LANES];
+  bit edge_model_sync [LANES][2];
+  int edge_model_votes [LANES];
+  int edge_model_freq [LANES];
+  int edge_model_proportional [LANES];
+  int edge_model_phase [LANES];
+  longint edge_codes_compared = 0;
+
   for (genvar n = 0; n < LANES; n++) begin : lane_models
-    always @(negedge lane_rst_n[n])
-      model_on[n] = 1'b0;
+    always @(negedge lane_rst_n[n]) begin
+      if (!edge_model_on[n])
+        model_on[n] = 1'b0;
+      edge_model_sync[n] = '{1'b0, 1'b0};
+    end
+
+    always @(posedge lane_clk[n])
+      if (edge_model_on[n]) begin
+        longint freq_sum;
+        if (!edge_model_sync[n][1] || !lane_rst_n[n]) begin
+          edge_model_valid[n] = 1'b1;
+          edge_model_votes[n] = 0;
+          edge_model_freq[n] = 0;
+          edge_model_proportional[n] = 0;
+          edge_model_phase[n] = 0;
+        end else begin
+          // phase at edge 7, freq and prop at edge 6, vote_sum at edge 5 of a word
+          edge_model_phase[n] = (edge_model_phase[n] + edge_model_freq[n] + edge_model_proportional[n]) & 32'h00FF_FFFF;
+          freq_sum = longint'(edge_model_freq[n]) + longint'(edge_model_votes[n] <<< 7);
+          if (freq_sum > 64'sd8388607)
+            freq_sum = 8388607;
+          if (freq_sum < -64'sd8388608)
+            freq_sum = -8388608;
+          edge_model_freq[n] = int'(freq_sum);
+          edge_model_proportional[n] = edge_model_votes[n] <<< 14;
+          edge_model_votes[n] = model_votes[n][int'((lane_edge[n] - 5) % MODEL_RING)];
+        end
+        edge_model_sync[n][1] = edge_model_sync[n][0] && lane_rst_n[n];
+        edge_model_sync[n][0] = lane_rst_n[n];
+      end
+
+    always @(negedge lane_clk[n])
+      if (edge_model_on[n] && edge_model_valid[n]) begin
+        edge_codes_compared++;
+        if (int'(phase_code[n]) != edge_model_phase[n] >> 16)
+          fail($sformatf("lane %0d phase_code %0d after lane edge %0d, the loop followed through the reset gives %0d",
+                         n, phase_code[n], lane_edge[n] - 1, edge_model_phase[n] >> 16));
+      end
 
     always @(negedge lane_clk[n]) begin
       longint word;
       word = lane_edge[n] - 1 - 7;
-      if (model_on[n] && word >= model_first[n]) begin
+      if (model_on[n] && !edge_model_on[n] && word >= model_first[n]) begin
         phase_codes_compared++;
         if (int'(phase_code[n]) != model_code[n][int'(word % MODEL_RING)])
           fail($sformatf("lane %0d phase_code %0d after lane edge %0d, the loop model gives %0d", n, phase_code[n],
@@ -1477,6 +1528,147 @@ module edasich_cdr_tb;
     report("relock");
   endtask
 
+  // Resets at the edges of the crossings' handshakes
+  task automatic run_reset_corners();
+    logic [31:0] data;
+    bit error;
+    bit stuck;
+    int realigns;
+    bring_up(small_skew);
+    core_cycles(300);
+
+    // Core resets 60 to 75 lane cycles apart leave the elastic buffers' pointers at every position
+    // of their Gray cycle. Each reset must clear both pointers, so no stale word is read and no
+    // buffer overflows.
+    for (int round = 0; round < 16; round++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_quiet = 1'b1;
+      core_cycles(3);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      out_state = 0;
+      core_quiet = 1'b0;
+      repeat (60 + round) @(posedge lane_clk[6]);
+    end
+    wait_aligned(4000);
+    core_cycles(600);
+    check_lanes_locked();
+    read_ok(DESKEW_STATUS, data);
+    if (data[0] != 1'b1 || data[23:16] != 8'h00)
+      fail($sformatf("DESKEW_STATUS %h after the core resets", data));
+    realigns_after_bring_up = int'(data[31:24]);
+
+    // A realign request written after hresetn while core_clk is stopped waits for the core side
+    // and then makes exactly one realignment. The stop begins just after a marker row, so that
+    // this realignment clears the rows before the words that the elastic buffers drop meanwhile
+    // could reach a marker. The two rounds stop core_clk for different numbers of hclk cycles.
+    for (int round = 0; round < 2; round++) begin
+      read_ok(DESKEW_STATUS, data);
+      realigns = int'(data[31:24]);
+      wait (out_state == 1 && out_next % spacing == 4);
+      @(negedge core_clk);
+      core_running = 1'b0;
+      open_window();
+      blind = 1'b1;
+      hclk_step();
+      hresetn = 1'b0;
+      hclk_cycles(2);
+      #0.2;
+      hresetn = 1'b1;
+      write_ok(DESKEW_CONTROL, 32'h0000_0003);
+      hclk_cycles(4 + round);
+      core_running = 1'b1;
+      core_cycles(700);
+      close_window("the realign request with core_clk stopped");
+      read_ok(DESKEW_STATUS, data);
+      if (data[0] != 1'b1 || int'(data[31:24]) != realigns + 1)
+        fail($sformatf("DESKEW_STATUS %h after a realign request written with core_clk stopped, expected aligned with %0d realignments",
+                       data, realigns + 1));
+    end
+    for (int n = 0; n < LANES; n++)
+      write_ok(lane_register(n, STATUS), 32'h0000_0004);
+    check_lanes_locked();
+    read_ok(DESKEW_STATUS, data);
+    realigns_after_bring_up = int'(data[31:24]);
+
+    // hresetn with lane 0's clock stopped: the bridge stays pending, and the access waiting for it
+    // times out with ERROR
+    open_window();
+    tolerant_lanes = 8'h01;
+    @(negedge lane_clk[0]);
+    lane_running[0] = 1'b0;
+    hclk_cycles(4);
+    hclk_step();
+    hresetn = 1'b0;
+    hclk_cycles(3);
+    #0.2;
+    hresetn = 1'b1;
+    write_ok(BRIDGE_TIMEOUT, 32'h0000_0040);
+    stuck = 1'b0;
+    fork
+      ahb(1'b0, lane_register(0, MARKER_CONFIG), 32'h0, data, error);
+      begin
+        hclk_cycles(400);
+        stuck = 1'b1;
+      end
+    join_any
+    disable fork;
+    if (stuck) begin
+      fail("access to lane 0 after hresetn with its clock stopped never ended");
+      finish_bench();
+    end else begin
+      if (!error)
+        fail("access to lane 0 after hresetn with its clock stopped answered OKAY");
+      if (ahb_last_cycles < 56 || ahb_last_cycles > 80)
+        fail($sformatf("lane 0 access after hresetn timed out after %0d wait states, BRIDGE_TIMEOUT is 64",
+                       ahb_last_cycles));
+    end
+    lane_running[0] = 1'b1;
+    hclk_cycles(10);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ahb(1'b0, lane_register(0, MARKER_CONFIG), 32'h0, data, error);
+      if (!error)
+        break;
+      hclk_cycles(2);
+    end
+    if (error || data != (32'h0003_0000 | spacing))
+      fail($sformatf("lane 0 MARKER_CONFIG %h (error %b) after its clock restarted", data, error));
+    core_cycles(1500);
+    tolerant_lanes = '0;
+    core_cycles(300);
+    close_window("lane 0 stopped over hresetn");
+    check_lanes_locked();
+    check_block(-1, 8'h00, 8'h01);
+    read_ok(DESKEW_STATUS, data);
+    realigns_after_bring_up = int'(data[31:24]);
+
+    // Lane 0 resets mid-stream. Its loop must restart from zero at the third edge after the pin
+    // rises, with the data path carrying on.
+    edge_model_sync[0] = '{1'b1, 1'b1};
+    edge_model_on[0] = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      open_window();
+      @(negedge lane_clk[0]);
+      lane_rst_n[0] = 1'b0;
+      hclk_cycles(8);
+      @(negedge lane_clk[0]);
+      lane_rst_n[0] = 1'b1;
+      hclk_step();
+      ahb_now(1'b1, lane_register(0, MARKER_CONFIG), 32'h0003_0000 | spacing, 3'b010, data, error);
+      if (error)
+        lane_write_retry(0, MARKER_CONFIG, 32'h0003_0000 | spacing, 32'h0003_0400);
+      core_cycles(1200 + 97 * round);
+      close_window("the lane 0 reset");
+    end
+    check_lanes_locked();
+    check_block(-1, 8'h00, 8'h00);
+    $display("%0d lane 0 phase codes compared through its resets", edge_codes_compared);
+    if (edge_codes_compared < 3000)
+      fail($sformatf("only %0d phase codes compared through the lane 0 resets", edge_codes_compared));
+    report("reset_corners");
+  endtask
+
   // main
 
   initial begin : main
@@ -1510,6 +1702,7 @@ module edasich_cdr_tb;
       "timeout": run_timeout();
       "histogram": run_histogram();
       "relock": run_relock();
+      "reset_corners": run_reset_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d lane phase codes compared with the loop model", phase_codes_compared);
