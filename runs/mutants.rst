@@ -1,6 +1,6 @@
-===========================
+============================
 Surviving mutants of the top
-===========================
+============================
 
 The sign-off's mutant check at the top drew 52 mutants at this RTL and left six alive, with its bars
 met (``signoff run signoff/edasich_cdr.toml --only lock,design,bench,coverage,mutants``, as CI runs

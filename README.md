@@ -109,9 +109,14 @@ the four-state run and its failing case, the flow through placement of both leve
 against views of the placed partition), `signoff run --early` on each placed level and the
 floorplan check with its failing case.
 
-`make -k signoff` builds both levels to GDS (about 65 minutes for the lane and 90 for the top on
-15 cores), runs `signoff run` at both levels with `--record` (figures into `runs/signoff.csv`),
-then the own checks, and writes their results under `build/signoff` and `build/reports`.
+`make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
+(figures into `runs/signoff.csv`), then the own checks, and writes their results under
+`build/signoff` and `build/reports`. Each stage follows the content of its inputs (scripts,
+settings, constraints, netlist, views and the pinned thread counts), not their dates: a checksum
+of each input under `build/sums` is rewritten only when the input changes. A cached `build/`
+therefore survives a fresh checkout, and only the stages whose inputs changed run again. The
+lane takes about 1 hour 50 minutes from synthesis to GDS on 15 cores (half of it in detailed
+routing and its ECO), the top about 3 hours 30 minutes.
 `make reports_fail` and the other `*_fails` targets show each own check failing on a bad input.
 `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in
 `build/handoff`, the top's own abstract and timing views among them; `doc/integration.rst` says
