@@ -10,24 +10,24 @@ A new top bench run, ``+test=reset_corners``, kills four:
 
 .. table:: Survivors killed by ``+test=reset_corners``
 
-   ===  ==============================================  ==============================================
-   #    mutant                                          what the run does
-   ===  ==============================================  ==============================================
-   19   lane 6's read pointer not cleared after a core  16 core resets 60 to 75 lane cycles apart, so
-        reset (``crossing_reset.v:46``)                 the pointers are caught at every position;
-                                                        the mutant delivers stale lane 6 words
-   102  the realign request ignores ``host_hold``       ``core_clk`` stopped, ``hresetn`` pulsed,
-        (``top_registers.v:116``)                       ``DESKEW_CONTROL`` written 3 and held 4 or 5
-                                                        ``hclk`` cycles, twice; exactly one
-                                                        realignment is expected, the mutant gives two
-   8    row 0's ``access_done`` never set on an error   lane 0's clock stopped, ``hresetn``, then a
-        exit from ``WAIT_IDLE`` (``lane_bridge.v:196``) lane 0 access, which must end in ERROR after
-                                                        ``BRIDGE_TIMEOUT``; the mutant hangs
-   100  lane 0 leaves reset one edge early              three lane 0 resets mid-stream; the loop
-        (``reset_sync.v:27``)                           registers restart from zero on the third
-                                                        edge, and 4,228 phase codes must match the
-                                                        bench's own loop model
-   ===  ==============================================  ==============================================
+   ===  ================================================  ================================================
+   #    mutant                                            what the run does
+   ===  ================================================  ================================================
+   19   lane 6's read pointer not cleared after a core    16 core resets 60 to 75 lane cycles apart, so
+        reset (``crossing_reset.v:46``)                   the pointers are caught at every position;
+                                                          the mutant delivers stale lane 6 words
+   102  the realign request ignores ``host_hold``         ``core_clk`` stopped, ``hresetn`` pulsed,
+        (``top_registers.v:116``)                         ``DESKEW_CONTROL`` written 3 and held 4 or 5
+                                                          ``hclk`` cycles, twice; exactly one
+                                                          realignment is expected, the mutant gives two
+   8    row 0's ``access_done`` never set on an error     lane 0's clock stopped, ``hresetn``, then a
+        exit from ``WAIT_IDLE``                           lane 0 access, which must end in ERROR after
+        (``lane_bridge.v:196``)                           ``BRIDGE_TIMEOUT``; the mutant hangs
+   100  lane 0 leaves reset one edge early                three lane 0 resets mid-stream; the loop
+        (``reset_sync.v:27``)                             registers restart from zero on the third
+                                                          edge, and 4,228 phase codes must match the
+                                                          bench's own loop model
+   ===  ================================================  ================================================
 
 With it the check read 28 caught, 1 equivalent and 2 survivors in the full draw and 20 caught and 1
 equivalent in the control draw (25.6 minutes with 4 jobs), and the bench and coverage checks passed
