@@ -35,6 +35,9 @@ with 12.
    T10    top        global route      177.6 x 544.3    -1.8      -1.8      +20.0    0             --     --
    T11    top        global route      177.6 x 544.3    -0.2      -0.2      +20.1    0             --     --
    T11    top        GDS, sign-off     177.6 x 544.3    +3.2      0         +12.9    0             0      3,955.2 cells, 65,848.8 macros
+   L9     cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
+   T12    top        global route      177.6 x 544.3    -27.7     --        --       0             --     --
+   T13    top        global route      177.6 x 544.3    -21.6     -24.8     +20.0    0             --     --
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -48,6 +51,13 @@ fixes and was stopped in its ECO stage. T11 carries T10's database up to scan st
 more changes from placement on (see ``clock_trees.rst``); its sign-off row is after the
 threshold-swap stage, and its worst setup is functional, at SS. The rows of T11 before global route
 ran with 4 threads.
+
+L9 and T13 are one ``make signoff`` from a clean checkout (commit 57b826d for the top; the lane's
+stages ran first at commit 3894d58, and no later commit changed their inputs), with the Makefile's
+thread counts. L9 repeats L8's layout and sign-off figures exactly. T12 was a trial of the clock
+sink stage in a scratch clone with L8's lane (``clock_trees.rst``); its row is after the global
+route stage's repair, worst at ``scan_en`` into partition 7 against the flow's bound. T13's global
+route row is likewise at ``scan_en`` into partition 7.
 
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
