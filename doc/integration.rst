@@ -67,12 +67,14 @@ east edge among that row's FEC bits, and ``scan_en``, ``test_mode`` and chain 32
 Supply
 ======
 
-VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, alternating. The drop analysis feeds the
+VDD and VSS are M9 straps at a 21.6 um pitch, alternating, 1.6 um wide and 3.6 um over the SRAM
+column and the strap west of it, where the deskew SRAMs draw most of their current (the wide straps
+keep their centres, so the bumps stay over them). The drop analysis feeds the
 grid at flip-chip bumps no more than 50 um apart over the straps, denser over the SRAM and row-slice
 column, as ``signoff/edasich_cdr_bumps.toml`` lists them; the chip's bump map must give at least
 that. The block's static drop limit is 2.2% of the 3% budget per rail, the partition's 0.8% the rest.
-Power at the workload was 137.6 mW in run T9, with the 16 SRAMs taken at 4 mW (two-port) and 2 mW
-(single-port), an estimate.
+Power at the workload was 279.9 mW in run T11, with each partition at the 17.8 mW of its own
+sign-off and the 16 SRAMs as sign-off takes them, an estimate.
 
 Open items
 ==========
