@@ -383,3 +383,33 @@ design. On its extraction it chose 21 edits: 17 SRAM own buffers moved one net u
 81 ps earlier), where the SRAM's input setup and its outputs' hold left room, and four larger
 buffers where they did not. The partition furthest out (``u_lane2``, +50 ps) stayed, with setup
 -9.8 ps at its inputs.
+
+T13: one build from a clean checkout
+====================================
+
+T13 is the top of ``make signoff`` in a clean clone, with the lane of the same build (L9), at the
+Makefile's thread counts: the lane's stages ran at commit 3894d58 and were kept by content, the
+top's from synthesis at commit 2f94fba (57b826d changed only ``tb/pending``), and the threshold
+swap, final and GDS stages at commit 2614b52. The grid there carries the static drop fix
+(``static_drop.rst``, T11gh).
+
+The clock sink stage put the partition pins within 10 ps of their targets (326.4 ps, the
+register median of 384.4 ps less the view's 57.9 ps) and 21 of the 24 SRAM clock pins within
+12.3 ps of theirs (404.4 ps, 20 ps after the median), on the placement's estimate;
+``u_deskew_sram6``'s ``wclk`` stayed 38 ps late and ``u_deskew_sram1``'s two pins 16 and 17 ps late. Global route read -21.6 ps of setup (``scan_en`` into partition 7 against
+the flow's bound), +20.0 ps of hold and no overflow. Detailed routing took 70 minutes with 12
+threads and left no violation. The ECO stage read on the extraction 21 slew misses (the
+``scan_en`` branch into partition 2 at 94 ps against the views' 60 ps, and its registers' scan
+enables), -22.4 ps of setup and +0.1 ps of hold, repaired 1,292 nets and routed the design again
+(about 65 minutes).
+
+The clock ECO then found one group outside 30 ps of the register median (359.1 ps on the
+extraction): ``core_clk_sink_1313303``, an SRAM's own buffer, 48.7 ps late, which it moved one net
+up the tree (73 ps earlier, with 217 ps of setup at the SRAM's inputs). Its route keeps every wire
+but the two nets it changed, and on that design the detailed router's first iteration left 649
+violations and the next two 634 (339 M1 and 295 M2 spacing), unchanged, where the ECO stage's route
+of the whole design from its guides converges. The stage was stopped and taken out of the chain;
+the threshold swaps follow the ECO stage as before, and ``make clock_eco`` runs the clock ECO alone.
+The wires it keeps in place, as read back from the database, are the likely cause, as for the
+threshold-swap stage, whose two sessions exist for the same reason; a clock ECO that routes the
+whole design again would take about an hour.
