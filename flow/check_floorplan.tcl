@@ -81,7 +81,7 @@ if {$design eq "cdr_lane"} {
 } else {
     set sides {
         west {lane*}
-        south {scan_in\[32\] scan_out\[32\] scan_en test_mode}
+        south {scan_in?32? scan_out?32? scan_en test_mode}
         east {fec_* core_clk core_rst_n scan_in* scan_out*}
         north {h*}
     }

@@ -413,3 +413,49 @@ the threshold swaps follow the ECO stage as before, and ``make clock_eco`` runs 
 The wires it keeps in place, as read back from the database, are the likely cause, as for the
 threshold-swap stage, whose two sessions exist for the same reason; a clock ECO that routes the
 whole design again would take about an hour.
+
+The threshold-swap stage read on the extraction three slew misses, -41.1 ps of setup (the flow's
+``scan_en`` bound) and +17.7 ps of hold, and chose no swap, since it runs only when slew and
+capacitance are met. The final and GDS stages followed.
+
+``signoff run`` on T13 (with ``tb/pending`` as at commit 57b826d, which no longer listed the drop):
+
+- ``ir`` passes: 1.55% on VDD (10.8 mV at ``u_deskew_sram1``) and 1.84% on VSS (12.9 mV at
+  ``u_deskew_sram6``), against 2.23% and 2.66% in T11; the figures equal T11gh's, whose grid this
+  is;
+- ``slack`` misses on functional setup at SS by 5.2 ps, ``fec_ready`` into rows 0 and 1 of the FEC
+  output (38 of 11,709 endpoints, -95.7 ps in all); shift-mode setup has +128.1 ps at SS and hold
+  +17.7 ps worst (FF);
+- ``electrical`` misses on three partition input pins over the views' 60 ps limit: ``u_lane2/scan_en``
+  104.2 ps at SS (72.7 ps at TT), ``u_lane0/reg_host_reset`` 64.6 ps and ``u_lane7/test_mode`` 61.4 ps;
+- clocks, LVS, routing, grid, crossings, equivalence, gate simulation, bench, coverage, power and
+  the SDC checks pass.
+
+The own checks on the same layout (``make signoff``'s second part):
+
+.. table:: T13 core_clk arrivals at SS (own check)
+
+   =====================  =====  ======  ======  ======  ================
+   group                  pin    min     median  max     own insertion
+   =====================  =====  ======  ======  ======  ================
+   ``u_lane0``            284.2  350.6   352.3   354.2   66.4 to 70.0
+   ``u_lane1``            285.0  351.6   353.3   355.2   66.6 to 70.2
+   ``u_lane2``            298.6  367.6   369.3   371.2   69.0 to 72.6
+   ``u_lane3``            297.2  363.0   364.8   366.6   65.9 to 69.5
+   ``u_lane4``            304.9  371.0   372.8   374.6   66.1 to 69.7
+   ``u_lane5``            315.5  380.8   382.5   384.4   65.3 to 68.9
+   ``u_lane6``            311.1  382.3   384.0   385.9   71.2 to 74.8
+   ``u_lane7``            303.5  368.5   370.2   372.1   65.0 to 68.6
+   top registers (3,613)  --     328.5   359.1   406.6   --
+   SRAM clock pins (24)   --     356.1   --      427.8   --
+   =====================  =====  ======  ======  ======  ================
+
+- ``core_clk`` insertion 427.8 ps and skew 99.3 ps at SS (265.1 and 70.7 ps at FF) over all 4,333
+  sinks: the check passes at both corners, by 0.7 ps at SS. The partitions' registers now lie
+  within 35 ps of each other (350.6 to 385.9 ps, against 346.6 to 425.0 in T11); the upper end is
+  ``u_deskew_sram6``'s ``wclk`` (427.8 ps), the pin that the clock sink stage left 38 ps late and
+  that the clock ECO would have moved. The top's own registers spread wider than in T11 (328.5 to
+  406.6 ps, against 328.5 to 389.6).
+- flat setup -6.5 ps at SS (-152.8 ps in all) on the ``fec_ready`` paths that sign-off misses; the
+  ``scan_in`` paths into partitions 4 to 7 pass. Flat hold +21.5 ps (SS) and +4.9 ps (FF); every
+  phase code +34.1 ps or more from ``laneN_clk`` at its pin.

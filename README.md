@@ -15,21 +15,19 @@ the final GDS with KLayout (`flow/gds_picture.py`); the top's picture is of run 
 
 ## Targets and results
 
-**The lane partition is signed off (SIGNOFF PASS, run L9)**, built by `make signoff` from a clean
-checkout at commit 57b826d with the Makefile's thread counts; it repeats run L8's figures exactly.
-**The top is not signed off yet.** Its last sign-off is run T11 (every check but the static drop,
-`ir`). Since T11 the top's grid, clock sinks, chain ports and partition views have changed, and
-run T13, the top of the same `make signoff`, is in progress; until it lands, the top's figures
-below are T11's.
+One `make signoff` from a clean checkout, with the Makefile's thread counts, built both levels
+(runs L9 and T13; the top's last stages at commit 2614b52, see `runs/README.rst`). **The lane
+partition is signed off (SIGNOFF PASS, L9)**, and repeats run L8's figures exactly. **The top is
+not (SIGNOFF FAIL, T13)**: two checks miss, `electrical` (three partition input pins over the
+views' new 60 ps slew limit, worst 104.2 ps) and `slack` (functional setup -5.2 ps at SS on
+`fec_ready` paths). Each stands in `tb/pending` with its cause. The static drop that T11 missed
+now passes (1.55% VDD, 1.84% VSS), and so does the own `core_clk` skew check (99.3 ps at SS).
 
-T11 was built in a clone from T10's database up to scan stitching (the scripts of commit 4c2218b)
-and with the scripts of commit 9528c5c from placement on, against L8's final views; its
-threshold-swap, final and GDS stages ran with the scripts of commit e8c9e4c. Sign-off figures are
-from `signoff run` (slow corner SS 0.63 V 100 C, fast FF, extracted parasitics, 5% OCV); "own"
-marks the project's scripts in `checks/`, run on the same layouts. Records are in `runs/`
-(`runs/clock_trees.rst`, `runs/static_drop.rst`, `runs/mutants.rst`, excerpts in
-`runs/excerpts.rst`). Figures that rest on the typical-only SRAM views or on the partition's
-abstract are estimates.
+Sign-off figures are from `signoff run` (slow corner SS 0.63 V 100 C, fast FF, extracted
+parasitics, 5% OCV); "own" marks the project's scripts in `checks/`, run by the same
+`make signoff` on the same layouts. Records are in `runs/` (`runs/clock_trees.rst`,
+`runs/static_drop.rst`, `runs/mutants.rst`, excerpts in `runs/excerpts.rst`). Figures that rest
+on the typical-only SRAM views or on the partition's abstract are estimates.
 
 | target | limit | lane partition (L9) | top (T11) | source |
 |---|---|---|---|---|
@@ -63,13 +61,23 @@ Closed at this commit:
 - The lane partition: signed off at full size (L9, by `make signoff` from a clean checkout), with
   setup, hold, electrical, clocks, DRC, LVS, routing, drop, crossings, equivalence, gate
   simulation, bench, coverage and mutants passed. L9 repeats L8's figures exactly.
-- The top, in T11: setup and hold in both modes at every corner, electrical, clocks, DRC, LVS,
-  routing, grid, placement, crossings, equivalence, gate simulation, bench, coverage, mutants,
-  power, levels and goals.
+- The top, in T13: hold in both modes at every corner, shift-mode setup, clocks, static drop,
+  LVS, routing, grid, placement, crossings, equivalence, gate simulation, bench, coverage, power
+  and the SDC checks pass.
+- The static drop (T11: 2.23% VDD, 2.66% VSS): traced layer by layer (`checks/ir_path.py`,
+  `runs/static_drop.rst`). VSS lost a third of it on an M9 strap run, since no VSS M9 strap crossed
+  the SRAMs, and both rails 2 to 3.5 mV on the SRAMs' own M4 pins. The M9 straps over the SRAM
+  column are now 3.6 um wide, the SRAM M5 straps sit at the SRAM's middle, and the core grid reaches
+  the rows beside the SRAMs; T13 reads 1.55% and 1.84%.
+- The own `core_clk` skew (T11: 118.6 ps): the partitions' and SRAMs' clock pins are hung from the
+  register tree at their targets after the tree stage (`flow/clock_sinks.tcl`); T13 reads 99.3 ps at
+  SS and 70.7 ps at FF, with insertion 427.8 ps. The check now lists each partition's and SRAM's pin.
+- The flat `scan_in` misses of T11 (-109.0 ps): the partitions' timing views state a 60 ps input
+  edge as each data input's `max_transition` and are written for it (clock pins for a 20 ps edge),
+  so the top's repair and sign-off hold the nets into the partitions to it, and each partition's
+  chain ports sit on the east edge beside its row (`doc/integration.rst`). Those paths pass in T13.
 - Scan at both levels by the project's own scripts (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`),
-  33 chains at the top; on T11's layout the own scan shift simulation shifted all 33 chains
-  (30,489 scan flops with the partitions'), the shift-mode hold check found a hold check at every
-  one of the top's 4,433 scan inputs, and the four-state run and the floorplan check passed.
+  33 chains at the top.
 - The build follows the content of each stage's inputs (`build/sums`), so a cached build survives
   a fresh checkout and reruns only what changed.
 - The deskew's realignment on disagreeing marker flags (case C1) is reached by a directed bench
@@ -77,10 +85,8 @@ Closed at this commit:
   the elastic buffers, the lanes drop different numbers of words, and the next marker's read step
   disagrees.
 - Four of the six mutants that the top's bench left alive are killed by `+test=reset_corners`; the
-  other two are equivalent at the ports (`runs/mutants.rst`).
-- The partitions' timing views state a 60 ps input edge as each data input's `max_transition` and
-  are written for it (clock pins for a 20 ps edge), so the top's repair and sign-off hold the nets
-  into the partitions to it (`doc/integration.rst`).
+  other two are equivalent at the ports (`runs/mutants.rst`). That run came in after T13's commit
+  and was checked by `signoff run --only lock,design,bench,coverage,mutants`.
 - The own checks of the statement, each seen failing once on a bad input (`make reports_fail`,
   `scan_shift_fails`, `shift_hold_fails`, `four_state_fails`, `check_floorplan_fails`,
   `marker_realign_fails`).
@@ -89,23 +95,19 @@ Closed at this commit:
   for the same steps one at a time. The directed marker-flag bench (about 2.5 minutes, beside the
   others) came in after that measurement.
 
-Open:
-- The top's sign-off with the changes below, run T13, which is in progress. Each change was tried
-  before that run as follows.
-- `ir` (T11: 2.23% VDD, 2.66% VSS against 2.2%): the drop was traced layer by layer
-  (`checks/ir_path.py`, `runs/static_drop.rst`). VSS lost a third of it on an M9 strap run, since no
-  VSS M9 strap crosses the SRAMs, and both rails lost 2 to 3.5 mV on the SRAMs' own M4 pins. The M9
-  straps over the SRAM column are now 3.6 um wide, the SRAM M5 straps sit at the SRAM's middle, and
-  the core grid reaches the rows beside the SRAMs. On T11's wiring under the new grid the check
-  passes (1.55% VDD, 1.84% VSS); no routed layout with that grid has been signed off yet.
-- `core_clk_skew` (own; T11: 118.6 ps at SS against 100 ps): the partitions' and SRAMs' clock pins
-  are now hung from the register tree at their targets (`flow/clock_sinks.tcl`), and a clock ECO on
-  the routed design (`flow/clock_eco.tcl`) moves what lies more than 30 ps from the median where the
-  slack allows. On T12's placement the pins came within 10 ps of their targets, bar three SRAM pins
-  up to 38 ps late.
-- `flat_timing` (own; T11: -109.0 ps at SS on the `scan_in` paths into partitions 4 to 7): the
-  views' 60 ps edge is now held by the top's repair, and each partition's chain ports sit on the
-  east edge beside its row instead of up to 500 um away on the south edge.
+Open (each stands in `tb/pending` with its figure and cause):
+- `edasich_cdr:electrical`: slew at three partition inputs over the views' 60 ps limit in T13
+  (`u_lane2/scan_en` 104.2 ps at SS, `u_lane0/reg_host_reset` 64.6 ps, `u_lane7/test_mode`
+  61.4 ps), left by the ECO stage's repair.
+- `edasich_cdr:slack`: functional setup -5.2 ps at SS from `fec_ready` into rows 0 and 1 of the FEC
+  output (38 endpoints). The threshold-swap stage, which closed T11's last 1.8 ps, runs only when
+  slew is met, so it chose nothing in T13.
+- `flat_timing` (own): -6.5 ps at SS on the same `fec_ready` paths.
+- The clock ECO on the routed design (`flow/clock_eco.tcl`, `make clock_eco`) is out of the
+  chain: its route, which keeps every other wire in place, did not converge in T13 (634 spacing
+  violations left after three iterations).
+- The flow's bound on `scan_en` is about 100 ps tighter than sign-off's shift budget, so the ECO
+  stage repairs and routes the whole top again in every run (about an hour) and still misses it.
 
 ## Building and testing
 
