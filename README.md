@@ -29,24 +29,24 @@ parasitics, 5% OCV); "own" marks the project's scripts in `checks/`, run by the 
 `runs/static_drop.rst`, `runs/mutants.rst`, excerpts in `runs/excerpts.rst`). Figures that rest
 on the typical-only SRAM views or on the partition's abstract are estimates.
 
-| target | limit | lane partition (L9) | top (T11) | source |
+| target | limit | lane partition (L9) | top (T13) | source |
 |---|---|---|---|---|
 | throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
-| setup slack, functional mode, every corner | 0 or more | +16.8 ps | +3.2 ps at SS (after one threshold swap) | sign-off `slack` |
-| setup slack, shift mode, every corner | 0 or more | met | +128.2 ps at SS | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +5.3 ps | +12.9 ps (FF) | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 447 ps (slow), 280 ps (fast), over all 4,333 sinks | own `clock_tree` |
-| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | **118.6 ps** (slow), 86.7 ps (fast) | own `clock_tree` |
+| setup slack, functional mode, every corner | 0 or more | +16.8 ps | **-5.2 ps** at SS (`fec_ready`, 38 endpoints) | sign-off `slack` |
+| setup slack, shift mode, every corner | 0 or more | met | +128.1 ps at SS | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +5.3 ps | +17.7 ps (FF) | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 428 ps (slow), 265 ps (fast), over all 4,333 sinks | own `clock_tree` |
+| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 99.3 ps (slow), 70.7 ps (fast) | own `clock_tree` |
 | lane_clk insertion and skew, each partition | 350 ps, 80 ps | 256 ps, 36 ps | 259 ps, 36 ps in each instance | own `clock_tree`, slow |
-| clock-pin slew at TT | 60 ps or less | met | 59.1 ps worst | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps or less | met | met | sign-off `clocks` |
 | Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast) | the same in each instance | own `gray_bus` |
-| phase code from `laneN_clk` at its pin | 360 ps external | | +34 ps of slack in every partition (slow) | own `flat_timing` |
-| static IR drop | 0.8% lane, 2.2% top | 0.40% | **2.23% VDD, 2.66% VSS** at the deskew SRAMs | sign-off `ir` |
+| phase code from `laneN_clk` at its pin | 360 ps external | | +34.1 ps of slack or more in every partition (slow) | own `flat_timing` |
+| static IR drop | 0.8% lane, 2.2% top | 0.40% | 1.55% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% | 58.6% | | own `figures` |
 | top channels | 12 um or narrower | | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | 0.4% | own `figures` |
-| slew, capacitance, port buffers | no violation | met | met | sign-off `electrical` |
+| SLVT share of cells | 32% or less | 0.1% | 0.6% | own `figures` |
+| slew, capacitance, port buffers | no violation | met | **3 partition input pins over 60 ps** (104.2 ps worst) | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
 | power at the workload | (reported) | 17.8 mW | 279.9 mW, each partition at the 17.8 mW of its own run (an estimate) | sign-off `power` |
