@@ -459,3 +459,12 @@ The own checks on the same layout (``make signoff``'s second part):
 - flat setup -6.5 ps at SS (-152.8 ps in all) on the ``fec_ready`` paths that sign-off misses; the
   ``scan_in`` paths into partitions 4 to 7 pass. Flat hold +21.5 ps (SS) and +4.9 ps (FF); every
   phase code +34.1 ps or more from ``laneN_clk`` at its pin.
+- every Gray pointer bus 108.7 ps and 12.5 ps of spread at most (slow), in each partition;
+  SLVT 0.6% of the top's cells, channels 2.97 um; the scan shift simulation shifted all 33
+  chains (30,489 scan flops with the partitions'), the shift-mode hold check found a hold check at
+  all 4,433 of the top's scan inputs (3,257 in the lane), and the four-state run passed at both
+  levels.
+- the floorplan check failed on chain 32's ports, which lie on the south edge as the floorplan
+  puts them: its pattern for them held brackets that ``string match`` reads as a character class.
+  With the pattern fixed (commit after 2614b52) it passes on T13's placement, run by hand with the
+  same command as ``make check_floorplan``.
