@@ -38,6 +38,7 @@ with 12.
    L9     cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
    T12    top        global route      177.6 x 544.3    -27.7     --        --       0             --     --
    T13    top        global route      177.6 x 544.3    -21.6     -24.8     +20.0    0             --     --
+   T13    top        GDS, sign-off     177.6 x 544.3    -5.2      -95.7     +17.7    0             0      3,886.9 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the

@@ -183,7 +183,7 @@ The two drop lines are followed in the output by the text of their pending row, 
     SIGNOFF OPEN edasich_cdr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 T11, own checks on the same layout (``make reports scan_shift shift_hold four_state check_floorplan``)
-==================================================================================================
+======================================================================================================
 
 ::
 
@@ -209,3 +209,58 @@ T11, own checks on the same layout (``make reports scan_shift shift_hold four_st
     scan inputs checked 4433, with a hold check 4433, without 0
     four_state: PASS: every checked control output of both levels is known after reset
     floorplan check: all passed
+
+T13, ``signoff run signoff/edasich_cdr.toml`` of ``make signoff`` from a clean checkout
+=======================================================================================
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 146 s
+    PASS  parasitics   3 of 3 items passed, 196 s
+    FAIL  electrical   9 of 13 items passed, 198 s
+            fail slew/func/SS: 3 pins over; worst u_lane2/scan_en 0.1042 ns (at most 0.06), u_lane0/reg_host_reset 0.06462 ns (at most 0.06)
+            fail slew/func/TT: 1 pins over; worst u_lane2/scan_en 0.07273 ns (at most 0.06)
+            fail slew/shift/SS: 3 pins over; worst u_lane2/scan_en 0.1042 ns (at most 0.06), u_lane0/reg_host_reset 0.06462 ns (at most 0.06)
+            fail slew/shift/TT: 1 pins over; worst u_lane2/scan_en 0.07273 ns (at most 0.06)
+    FAIL  slack        38 of 39 items passed, 207 s
+            fail setup/func/SS: -0.005169 ns (at least 0), fec_ready to row[0].u_fec_output.stored_count[1]$_DFF_P_/D; 38 of 11709 endpoints miss, by 0.09571 ns in all
+    PASS  corners      11 of 11 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 231 s
+    PASS  crossings    10 of 10 items passed, 509 s
+    PASS  bench        23 of 23 items passed, 616 s
+    PASS  coverage     3 of 3 items passed, 695 s
+    PASS  routing      6 of 6 items passed, 765 s
+    PASS  power        12 of 12 items passed, 843 s
+    PASS  macros       15 of 15 items passed, 894 s
+    PASS  lvs          7 of 7 items passed, 903 s
+    PASS  gatesim      22 of 22 items passed, 1081 s
+    PASS  rtl          6 of 6 items passed, 1151 s
+    PASS  ir           2 of 2 items passed, 1252 s
+    PASS  exceptions   3 of 3 items passed, 1504 s
+    PASS  clocks       16 of 16 items passed, 1505 s
+    PASS  constrained  19 of 19 items passed, 1505 s
+    PASS  sdc          31 of 31 items passed, 1511 s
+    PASS  mutants      2 of 2 items passed, 3000 s
+    PASS  drc          3 of 3 items passed, 3239 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL edasich_cdr (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+T13, own checks on the same layout
+==================================
+
+::
+
+    PASS  core_clk   all          insertion 427.8 ps (at most 590), skew 99.3 ps (at most 100), 4333 sinks
+    PASS  core_clk   all          insertion 265.1 ps (at most 590), skew 70.7 ps (at most 100), 4333 sinks
+    FAIL  setup WNS -6.5 ps, TNS -152.8 ps
+    PASS  hold  WNS 21.5 ps, TNS 0.0 ps
+    Gray bus edasich_cdr slow: all passed
+    scan flops 30489, on chains 30489, missing 0, on two chains 0
+    scan inputs checked 4433, with a hold check 4433, without 0
+    four_state: PASS: every checked control output of both levels is known after reset

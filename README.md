@@ -49,7 +49,7 @@ on the typical-only SRAM views or on the partition's abstract are estimates.
 | slew, capacitance, port buffers | no violation | met | **3 partition input pins over 60 ps** (104.2 ps worst) | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 12,000 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
-| power at the workload | (reported) | 17.8 mW | 279.9 mW, each partition at the 17.8 mW of its own run (an estimate) | sign-off `power` |
+| power at the workload | (reported) | 17.8 mW | 279.8 mW, each partition at the 17.8 mW of its own run (an estimate) | sign-off `power` |
 
 ## What is closed and what is open
 
