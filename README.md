@@ -11,7 +11,7 @@ has an AHB-Lite slave for configuration and histogram reads.
 ![Routed top: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn](doc/images/edasich_cdr_routed.png)
 
 `make pictures` draws `doc/images/edasich_cdr_routed.png` and `doc/images/cdr_lane_routed.png` from
-the final GDS with KLayout (`flow/gds_picture.py`); the top's picture is of run T11, the lane's of run L8.
+the final GDS with KLayout (`flow/gds_picture.py`); the top's picture is of run T13, the lane's of run L8 (L9 is the same layout).
 
 ## Targets and results
 
@@ -126,8 +126,9 @@ floorplan check with its failing case.
 settings, constraints, netlist, views and the pinned thread counts), not their dates: a checksum
 of each input under `build/sums` is rewritten only when the input changes. A cached `build/`
 therefore survives a fresh checkout, and only the stages whose inputs changed run again. The
-lane takes about 1 hour 50 minutes from synthesis to GDS on 15 cores (half of it in detailed
-routing and its ECO), the top about 3 hours 30 minutes.
+lane took 1 hour 25 minutes from synthesis to GDS on 15 cores in L9 (most of it in detailed
+routing and its ECO), and the top 3 hours 20 minutes in T13, not counting the stopped clock ECO;
+the sign-off runs took 19 minutes (lane) and 54 minutes (top).
 `make reports_fail` and the other `*_fails` targets show each own check failing on a bad input.
 `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in
 `build/handoff`, the top's own abstract and timing views among them; `doc/integration.rst` says
