@@ -15,8 +15,10 @@ the final GDS with KLayout (`flow/gds_picture.py`); the top's picture is of run 
 
 ## Targets and results
 
-One `make signoff` from a clean checkout, with the Makefile's thread counts, built both levels
-(runs L9 and T13; the top's last stages at commit 2614b52, see `runs/README.rst`). **The lane
+One build from clean checkouts into one cached `build/`, at the Makefile's thread counts, made both
+levels (runs L9 and T13). Its inputs changed twice while it ran (the grid, then the clock ECO taken
+out of the chain), and each time only the stages after the change ran again; the top's last stages
+ran at commit 2614b52 (`runs/README.rst` lists the commits). **The lane
 partition is signed off (SIGNOFF PASS, L9)**, and repeats run L8's figures exactly. **The top is
 not (SIGNOFF FAIL, T13)**: two checks miss, `electrical` (three partition input pins over the
 views' new 60 ps slew limit, worst 104.2 ps) and `slack` (functional setup -5.2 ps at SS on
