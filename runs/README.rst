@@ -53,9 +53,12 @@ more changes from placement on (see ``clock_trees.rst``); its sign-off row is af
 threshold-swap stage, and its worst setup is functional, at SS. The rows of T11 before global route
 ran with 4 threads.
 
-L9 and T13 are one ``make signoff`` from a clean checkout (commit 57b826d for the top; the lane's
-stages ran first at commit 3894d58, and no later commit changed their inputs), with the Makefile's
-thread counts. L9 repeats L8's layout and sign-off figures exactly. T12 was a trial of the clock
+L9 and T13 are one build from clean checkouts into one cached ``build/``, with the Makefile's
+thread counts: the lane's stages ran at commit 3894d58 (no later commit changed their inputs), the
+top's from synthesis at commit 2f94fba, and its threshold-swap, final and GDS stages and both
+sign-off runs at commit 2614b52, after the clock ECO left the chain. The sign-off and own-check
+steps of ``make signoff`` ran as separate make calls, so that the lane's sign-off could run beside
+the top's last stages. L9 repeats L8's layout and sign-off figures exactly. T12 was a trial of the clock
 sink stage in a scratch clone with L8's lane (``clock_trees.rst``); its row is after the global
 route stage's repair, worst at ``scan_en`` into partition 7 against the flow's bound. T13's global
 route row is likewise at ``scan_en`` into partition 7.
