@@ -146,9 +146,13 @@ if {![info exists scan_shift] || $scan_shift} {
 # bounds scan_en instead. The partitions' falling-edge ADC registers take scan_en half a shift
 # cycle after the tester's edge: 2500 ps less the 150 ps shift uncertainty and about 450 ps of
 # mean core_clk arrival at the slow corner, where that edge stands. A bound of 3500 ps left a
-# tree of 1.5 ns that missed this by 1.4 ns in shift mode.
+# tree of 1.5 ns that missed this by 1.4 ns in shift mode. A bound of 1900 ps was tighter than
+# the shift-mode check by 169 ps or more: on run T13's routed design the flow read -41.1 ps
+# against it where sign-off's shift mode read +128.1 ps at SS over every shift path, and the
+# flow's miss alone sent the design through a full repair and route again. At 2000 ps the flow
+# keeps 69 ps or more to the shift-mode check.
 if {![info exists scan_shift]} {
-    set_max_delay 1900 -from [get_ports scan_en]
+    set_max_delay 2000 -from [get_ports scan_en]
 }
 
 # Crossings

@@ -29,8 +29,16 @@ puts [format "extracted: %d slew and %d capacitance misses, setup %.1f ps, hold 
     $slew_misses $cap_misses [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 # The extraction drops the router's patches from the wires, so a design that passes goes on as
 # the routed database itself, not as this session's copy.
-if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
-    puts "nothing to repair: the routed design passes through"
+# A level may leave a small setup miss to the threshold-swap stage that follows (eco_swap_reach
+# in its settings, in ps), since those swaps keep every wire, where this stage's repair routes the
+# whole design again: on the top that took about an hour in run T13, and moved every wire.
+set swap_reach [expr {[info exists eco_swap_reach] ? $eco_swap_reach * 1e-12 : 0}]
+if {$slew_misses == 0 && $cap_misses == 0 && $setup_slack >= -$swap_reach && $hold_slack >= 0} {
+    if {$setup_slack < 0} {
+        puts "setup within the threshold swaps' reach: the routed design passes through to them"
+    } else {
+        puts "nothing to repair: the routed design passes through"
+    }
     file copy -force $::env(INPUT) $::env(OUTPUT)
     exit
 }
@@ -55,9 +63,13 @@ foreach inst [$block getInsts] {
 
 # Repair
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The margins are the level's settings (eco_slew_margin in percent, route_setup_margin in ps):
+# the route that follows changes wires that the extraction read.
+set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0}]
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 detailed_placement
 

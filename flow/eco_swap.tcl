@@ -2,8 +2,8 @@
 # The ECO stage before this one repairs and routes again when it must, and that route can leave a
 # few picoseconds of setup that its repair did not see: in run T11 one clock gate's enable missed
 # by 1.8 ps after it. A cell's threshold variants share its pins and outline, so swapping one for
-# another leaves every wire valid. Where setup misses on the extracted parasitics while hold,
-# slew and capacitance are met, this stage swaps thresholds only, toward the faster ones.
+# another leaves every wire valid. Where setup misses on the extracted parasitics while hold is
+# met, this stage swaps thresholds only, toward the faster ones.
 # The extraction drops the router's patches from the wires, so the run is two sessions: CHOOSE
 # reads the routed design, extracts it and lists the swaps that the repair makes; APPLY reads the
 # routed design again, makes those swaps, writes it and checks it on a fresh extraction. With
@@ -35,7 +35,10 @@ if {$::env(PHASE) eq "CHOOSE"} {
     puts [format "extracted: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps" \
         $slew_misses $cap_misses $setup $hold]
     set chosen {}
-    if {$slew_misses == 0 && $cap_misses == 0 && $setup < 0 && $hold >= 0} {
+    # Swaps toward faster thresholds sharpen edges and leave pin loads alike, so they run
+    # whatever slew and capacitance misses remain: in run T13 three slew misses at partition
+    # pins kept this stage from the one swap that a 5.2 ps setup miss needed.
+    if {$setup < 0 && $hold >= 0} {
         set masters [dict create]
         foreach inst [$block getInsts] {
             dict set masters [$inst getName] [[$inst getMaster] getName]

@@ -31,9 +31,12 @@ report_clock_latency
 # The global route's parasitics read slews about 5% under the extracted ones: a BUFx10 on 60
 # pins of the partition passed here at 310 ps and read 336 ps after extraction, against the
 # 320 ps limit. Slew and capacitance are repaired here with margins for that.
+# A level may also repair setup to a margin (route_setup_margin in its settings) for what the
+# detailed route and extraction take from the global route's figure.
+set setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_incremental.rpt

@@ -59,6 +59,47 @@ if {[info exists branch_pins]} {
     }
     estimate_parasitics -placement
 }
+
+# Buffers beside partition pins
+# The named partition input pins each take a buffer of their own beside the pin, so that the
+# wire into the pin is a few microns long and its slew no longer depends on how the long net
+# behind it is routed. In run T13 three such pins, fed by nets that run the column's length
+# (scan_en, test_mode) or from the register block (reg_host_reset), passed the views' 60 ps
+# input limit on the global route's parasitics and missed it after extraction (up to 104.2 ps).
+if {[info exists partition_pin_buffers]} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $partition_pin_buffer]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set listed 0
+            foreach pattern $partition_pin_buffers {
+                if {[string match $pattern $pin]} {
+                    set listed 1
+                    break
+                }
+            }
+            set net [$iterm getNet]
+            if {!$listed || $net eq "NULL"} continue
+            set name [$inst getName]_[regsub -all {[^A-Za-z0-9_]} $pin _]_pin
+            set pin_net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+            [$buffer findITerm A] connect $net
+            $iterm disconnect
+            $iterm connect $pin_net
+            [$buffer findITerm Y] connect $pin_net
+            lassign [$iterm getAvgXY] found x y
+            $buffer setLocation [expr {$x + round($partition_pin_buffer_offset * [$block getDbUnitsPerMicron])}] $y
+            $buffer setPlacementStatus PLACED
+            incr buffered
+        }
+    }
+    puts "$buffered partition input pins buffered beside the pin"
+    estimate_parasitics -placement
+}
 repair_design
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L

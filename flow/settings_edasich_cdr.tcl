@@ -44,6 +44,12 @@ set place_density 0.55
 # The partitions' scan enables take a branch of scan_en of their own.
 set branch_pins {scan_en u_lane*/scan_en}
 set branch_buffer BUFx12f_ASAP7_75t_L
+# Partition input pins that take a buffer of their own beside the pin (flow/resize.tcl): the
+# shared scan and test controls, the core reset and the register handshake, all on the
+# partition's east edge, where the buffer sits just outside it.
+set partition_pin_buffers {scan_en test_mode core_rst_n reg_req reg_write reg_addr* reg_wdata* reg_host_reset reg_host_pending reg_host_flush}
+set partition_pin_buffer BUFx4_ASAP7_75t_L
+set partition_pin_buffer_offset 0.5
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -100,5 +106,13 @@ set clock_eco_margin 10
 set clock_eco_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 # Routing
+# Setup is repaired at global route and in the ECO stage to 10 ps of margin: sign-off read the
+# fec_ready paths 1.8 ps (T11) and 5.2 ps (T13) short after the flow's last repair had passed
+# them. The ECO stage repairs slew and capacitance to 10% of margin, as global route does, for
+# the route that follows it, and leaves setup misses of up to 15 ps with slew, capacitance and
+# hold met to the threshold swaps, which keep every wire.
+set route_setup_margin 10
+set eco_slew_margin 10
+set eco_swap_reach 15
 set clock_layers {M4 M7}
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
