@@ -32,7 +32,10 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - serious
      - A FIFO per row for the words in flight plus one, read steps only against free space,
        ``fec_ready`` unregistered to every pop and its registered copy only for the read control.
-     - ``edasich_cdr_tb +test=fec_stall``, first placement run for the ``fec_ready`` path
+     - ``edasich_cdr_tb +test=fec_stall``. The ``fec_ready`` path's timing missed by 219 ps at
+       placement in run T4 and was met in T5 (+9.2 ps), but sign-off ``slack`` of run T13 misses
+       functional setup at SS by 5.2 ps on ``fec_ready`` into rows 0 and 1, which stands open in
+       ``tb/pending``.
    * - R3
      - A lane reset while its clock is stopped resets nothing in the lane while the core side
        flushes, so stale words and a phantom register access follow when the clock returns.
@@ -60,7 +63,8 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - serious
      - Outline set from the first placement (about 126 x 63 um), utilization measured on the placed
        design, carry-save partial sums instead of product registers.
-     - first placement run
+     - runs L2 and L3 (outline from the placed lane), L7 (the two-tap outline, 58.5% after the
+       clock trees) and the own ``figures`` check on run L9 (58.6%)
    * - R7
      - The SRAM column draws about 1.9 W/mm2, and with each bump as one feed point the top's drop
        reads about 2.7%, over its share.
@@ -69,14 +73,15 @@ covers it. Bench runs are named by bench and ``+test`` argument.
        row-slice column, each modelled as points on the M9 straps under its pad, M5 straps over
        each SRAM joined to the M8 straps through M6 and M7 straps, and the split moved to 0.8% lane
        and 2.2% top.
-     - ``ir`` check of the sign-off run at both levels
+     - sign-off ``ir`` of runs L9 (0.40%) and T13 (1.55% VDD, 1.84% VSS)
    * - R8
      - The FEC registers of eight rows span about 500 um, so a tree with 100 ps of skew puts the end
        rows 50 ps from the mean, beyond the 30 ps allowed on port paths.
      - moderate
      - FEC output registers and ``fec_ready`` captures form one balanced group on an east-edge spine,
        and each partition's ADC and phase-code registers likewise.
-     - ``clocks`` check of the sign-off run at both corners
+     - sign-off ``clocks`` of runs L9 and T13, which holds the registers on port paths within 30 ps
+       of their clock's mean arrival at every corner
    * - R9
      - At 26.5625 GBd / 24 the ceiling is exactly 425.0 Gb/s, so any window that includes lock and
        fill measures under the goal.
@@ -89,21 +94,27 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - moderate
      - ``set_max_delay -ignore_clock_latency`` of at most 700 ps with ``set_false_path -hold``, no
        clock groups.
-     - ``signoff run --early`` at both levels
+     - sign-off ``sdc`` and ``constrained`` at both levels, early on the placed databases in CI
+       (``signoff run --early``) and in full in runs L9 and T13
    * - R11
      - With ``scan_en`` held at 1 in the flow SDC no clock edge passes the ``ICGx1`` gates, so gated
        registers go untimed in shift and get no hold repair.
      - moderate
      - The flow SDC leaves ``scan_en`` and ``test_mode`` free. The sign-off ``func`` mode holds both
        at 0, and the ``shift`` mode holds only ``test_mode`` (C2).
-     - shift-mode timing of the sign-off run at both corners
+     - shift-mode setup and hold of sign-off ``slack`` in runs L9 and T13, at every corner
    * - R12
      - A bin holding 5,000 is read for an increment at cycle c, a clear writes 0 at c+1, and the
        increment writes 5,001 at c+2.
      - moderate
      - A clear that writes the bin between an increment's read and write makes the increment write
        0, and an AHB read in that cycle returns the count before the increment.
-     - ``edasich_cdr_tb +test=histogram``
+     - The directed top bench ``make histogram_clear`` (``tb/edasich_cdr_histogram_tb.sv``) clears
+       all eight lanes 16 times while they count, and checks every increment write and 545 AHB bin
+       reads against a model of the SRAM schedule. A clear falls between an increment's read and
+       write 55 times in all eight lanes (the first over a count of 5,097), and an AHB read falls
+       there 136 times. With the zeroed increment taken out of the RTL it fails
+       (``make histogram_clear_fails``). CI runs both.
    * - R13
      - With a main tap of 64 and outer ADC levels of 24, ``y`` reaches about 1,536 and all four levels
        clip into the two end bins.
@@ -129,9 +140,10 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - moderate
      - The sign-off shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so the gated
        registers get a shift clock in sign-off too.
-     - own ``checks/shift_hold`` (every one of the lane's 3,257 scan inputs has a shift-mode hold
-       check; it fails with ``scan_en`` held at 1), shift-mode timing of the sign-off run at both
-       levels, the own scan shift simulation
+     - own shift-mode hold check (``make shift_hold``), which finds a hold check at all 3,257 of the
+       lane's and all 4,433 of the top's scan inputs in runs L9 and T13 and fails with ``scan_en``
+       held at 1 (``make shift_hold_fails``), shift-mode ``slack`` of the same sign-off runs, and
+       the own scan shift simulation (``make scan_shift``)
    * - C3
      - A partner's reset pin used to flush a running domain asynchronously releases at an arbitrary
        point of that domain's clock, leaving its pointers or toggles torn.
@@ -139,14 +151,18 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - Each side exports reset, pending and flush flops, the partner synchronizes them in two stages,
        and pointers and toggles are cleared only from the synchronized flags.
      - ``cdr_lane_tb +test=lane_reset``, ``+test=core_reset``, ``edasich_cdr_tb +test=lane_reset``,
-       ``+test=core_reset``, ``+test=hreset``, crossing check of the sign-off run
+       ``+test=core_reset``, ``+test=hreset``, ``+test=reset_corners``, sign-off ``crossings`` of
+       runs L9 and T13
    * - C4
      - The ADC and phase-code delays had no clock reference. Counted from the tree, a rising-edge
        capture misses hold by the whole insertion of 200 to 350 ps.
      - serious
      - Both budgets are referenced to ``laneN_clk`` at its pin, and the ADC word is captured on the
        falling edge, which leaves setup and hold margin at any insertion in that range.
-     - ``signoff run --early``, port budgets of the sign-off run at both corners
+     - sign-off ``sdc`` (early in CI and in runs L9 and T13) and ``slack`` of runs L9 and T13, in
+       which the ADC and phase-code paths pass at every corner (T13's miss is on ``fec_ready``),
+       and the own flat timing of run T13 (``make flat_timing``), which gives every phase code
+       34.1 ps or more from ``laneN_clk`` at its pin
    * - C5
      - Exact 48-bit marker checks fail on 1.15% of markers at the FEC threshold error rate of 2.4e-4,
        so four misses in a row drop a lane's lock about once a minute.

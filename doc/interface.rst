@@ -136,9 +136,9 @@ Top ports
    * - ``scan_en``
      - in
      - 1
-     - tester's shift clock
+     - ``scan_clk``, the tester's 200 MHz shift clock (virtual)
      - scan shift enable, also the test enable of every clock gate, 0 in ``func``
-     - input 300 ps, no hold check
+     - input 500 to 600 ps, with setup and hold checks in ``shift``
    * - ``test_mode``
      - in
      - 1
@@ -665,9 +665,9 @@ bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - tester's shift clock, static
+     - ``scan_clk`` (virtual), static
      - as at the top
-     - input 300 ps, ``set_max_delay`` 300 ps
+     - input 500 to 600 ps, ``set_max_delay`` 300 ps
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4

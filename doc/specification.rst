@@ -19,8 +19,8 @@ yet made says which run gives it.
    level           module           instances                   cells (planned)  clocks
    ==============  ===============  ==========================  ===============  ==========================
    lane partition  ``cdr_lane``     ``u_lane0`` to ``u_lane7``  27,000 each      ``lane_clk``, ``core_clk``
-   top             ``edasich_cdr``  one                         12,000 own,      ``core_clk``, ``hclk``,
-                                                                228,000 in all   ``lane0_clk`` to ``lane7_clk``
+   top             ``edasich_cdr``  one                         16,400 own,      ``core_clk``, ``hclk``,
+                                                                232,000 in all   ``lane0_clk`` to ``lane7_clk``
    ==============  ===============  ==========================  ===============  ==========================
 
 Data flows from west to east. A lane word is 24 symbols, sample 0 the earliest, with sample k in
@@ -918,19 +918,97 @@ Sizes and margins
    ===============  =======================  ========================================================
    item             figure                   derivation
    ===============  =======================  ========================================================
-   cells            228,000                  8 x 27,000 in the lanes and 12,000 at the top (planned,
-                                             ceilings twice that), 27,967 a lane at the first synthesis
-   lane cell area   about 4,600 um2 placed   4,400 um2 at synthesis plus scan, trees and repair
+   cells            232,000                  8 x 27,000 in the lanes and 16,400 at the top (planned,
+                                             the top first at 12,000), ceilings 54,000 and 24,000.
+                                             The frozen RTL synthesizes to 26,809 a lane and 16,381
+                                             at the top, 230,853 in all (27,967 a lane at the first
+                                             synthesis).
+   lane cell area   about 4,600 um2 placed   4,400 um2 at synthesis plus scan, trees and repair, as
+                                             planned for three taps. With two taps the lane has
+                                             3,810.6 um2 at synthesis and 4,336.5 um2 with taps
+                                             placed (run L9).
    lane outline     123.66 x 61.83 um        placed at 56.8%, 58.5% after the clock trees, with
                                              two taps and scan (run L7); planned about
                                              126 x 63 um for three
    SRAM area        4,682 um2                8 x 234.1 um2 (64x64) plus 8 x 351.1 um2 (256x32)
-   top own cells    about 2,000 um2          12,000 cells at about 0.17 um2
+   top own cells    3,886.9 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
+                                             ties, about 0.15 um2 each), 323 um2 more for the scan
+                                             cells of 4,433 registers, then taps, clock trees, port
+                                             buffers and repair (run T13)
    die              177.6 x 544.3 um         port strip, partition stack, SRAM column and row logic
                                              as above (run T9); planned about 180 x 570 um
    SRAM power       48 mW                    8 x 4 mW plus 8 x 2 mW
    deskew capacity  85 words, 2,040 symbols  64 rows of 64 bits over 48-bit words
    ===============  =======================  ========================================================
+
+Top cells by unit
+-----------------
+
+The top was first planned at 12,000 cells of its own. Synthesis of the frozen RTL gives 16,381
+without buffers and ties (16,810 with them), 37% more, while the partition came within 1% of its
+27,000. The planned figure above is corrected to the built one, and the ceiling of 24,000 is
+unchanged. The top's size follows from its 4,677 registers, which with their multiplexers, counters
+and compares come to about 3.5 cells each. The first plan had no split by unit, so the table shows
+where the cells are rather than which unit overran its share.
+
+Synthesis flattens the top. The registers keep their instance path in their names, so their count
+per unit is exact, but the other cells carry no unit and their split is an estimate. Each unit's
+share is taken from a one-off synthesis of the same RTL with the same script but without
+flattening (17,501 cells, 7% more, since no logic is merged or removed across module boundaries),
+which is not part of the build, and scaled to the flat count.
+
+.. list-table:: Top cells at synthesis by unit
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - unit
+     - registers
+     - cells (estimate)
+     - what they hold
+   * - deskew (``deskew_lane`` x 8, ``deskew_control``)
+     - 1,142
+     - 5,650
+     - Each row has 126 registers: the 48-bit partial row, the upper 32 bits of the row read last,
+       two 8-bit marker positions with their flags, the 8-bit write and read chunk counts and the
+       7-bit readable count. Its multiplexers pack words into 64-bit rows and unpack them at four
+       offsets. The control adds 133, mostly the eight 7-bit readable counts at its root, the
+       marker, overflow and flush flags of every row and the realign count in binary and Gray code.
+   * - FEC output (``fec_output`` x 8)
+     - 1,592
+     - 4,160
+     - Each row holds four 48-bit words (the head and three storage entries) with their pointers
+       and count, 199 registers. Every next state is formed twice, for a taken and a kept head, so
+       that ``fec_ready`` selects last.
+   * - histogram (``histogram_lane`` x 8)
+     - 800
+     - 2,720
+     - Each row has 100 registers: the 32-bit count read from the SRAM, the 32-bit read data for
+       ``hclk``, the held sample bin, the host read bin and the clear bin (8 bits each). The 32-bit
+       saturating increment is built in two halves.
+   * - AHB slave, top registers and bridges
+     - 869
+     - 3,280
+     - Each ``lane_bridge`` has about 100 registers: 32 bits of write data, 32 of read data, the
+       6-bit register and 8-bit histogram addresses, the access state and the 7-bit lane clock
+       watch. ``ahb_slave`` has 41 (address, row, state and the 16-bit wait count) and the 256-to-32
+       read multiplexer over the bridges, and ``top_registers`` 27.
+   * - crossings
+     - 274
+     - 570
+     - 242 synchronizer stages, the three reset-flag flops (pending, flush and a delayed busy flag)
+       of each of ten crossing sides and the two flops of the top's reset synchronizer, at about two
+       cells a register.
+   * - scan and test
+     - 0
+     - 0
+     - Nothing at synthesis. The scan step swaps 4,433 registers for scan cells one for one before
+       placement, which adds area but no cells. The 96 clock gates take ``scan_en`` inside the
+       ``ICGx1``, ``test_mode`` reaches only the reset synchronizer, and the nine top scan outputs
+       that the RTL leaves at 0 are driven from a tie cell, counted with the buffers and ties.
+   * - total
+     - 4,677
+     - 16,381
+     -
 
 .. table:: Rates
 
@@ -1039,9 +1117,14 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
    * - stopped lane clock, timeout, restart and next access (R4)
      - ``edasich_cdr_tb +test=timeout``
      - passes
-   * - clear during counting, read of a bin being incremented, four levels (R12, R13)
+   * - clear during counting, four levels (R13)
      - ``edasich_cdr_tb +test=histogram``
      - passes
+   * - clear or AHB read between an increment's read and write of the same bin (R12)
+     - own directed bench ``make histogram_clear``, seen failing with the zeroed increment removed
+       (``make histogram_clear_fails``)
+     - passes, with 55 such clears each followed by an increment that writes 0, and 136 such reads
+       that return the count before the increment
    * - one-symbol slip and relock, realign request, deskew enable (C1)
      - ``edasich_cdr_tb +test=relock``
      - passes

@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 8
 SIDE_JOBS ?= 4
 
 ci: function_top early_top early_lane check_floorplan check_floorplan_fails function_lane four_state four_state_fails \
-	marker_realign marker_realign_fails test_model
+	marker_realign marker_realign_fails histogram_clear histogram_clear_fails test_model
 
 test_model:
 	cd model && python3 -m pytest -q
