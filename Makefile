@@ -292,18 +292,81 @@ $(TOP)/edasich_cdr.lef: $(TOP)/6_final.odb $(call sum,flow/abstract.tcl) $(TOP_D
 
 TOP_VIEWS := $(TOP)/edasich_cdr.lef $(TOP)/edasich_cdr_slow.lib $(TOP)/edasich_cdr_typical.lib $(TOP)/edasich_cdr_fast.lib
 
-handoff: $(LANE)/6_final.gds $(TOP)/6_final.gds views $(TOP_VIEWS)
+# Stand-alone SDC and SPEF of each level, mode and corner
+# Both levels' SDC count their port budgets from the registers' mean clock arrival through a
+# helper of the sign-off installation, which the chip's tools do not have. flow/handoff_sdc.tcl
+# writes the constraints as applied to the routed level at one corner, with each arrival added
+# into its budgets, and records the slacks under the original SDC; checks/handoff_sdc.tcl then
+# times the written file alone on the same layout and corner, and must match them.
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+handoff_sdc_of = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(mode)_$(corner).sdc))
+handoff_spef_of = $(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(corner).spef)
+handoff_mode = $(word 1,$(subst _, ,$*))
+handoff_corner = $(word 2,$(subst _, ,$*))
+
+# ASAP7 has one set of extraction rules (rcx_patterns.rules), so the SPEF of every corner is the
+# final stage's one extraction, and its first line says so.
+define handoff_spef
+mkdir -p $(@D)
+{ echo "// $(DESIGN) at the $* corner: ASAP7 has one set of extraction rules (rcx_patterns.rules), so the slow, typical and fast SPEF are the same extraction"; \
+	cat $(<D)/6_final_slow.spef; } > $@
+endef
+
+$(call handoff_spef_of,$(LANE)): $(LANE)/handoff/%.spef: $(LANE)/6_final.odb
+	$(handoff_spef)
+
+$(call handoff_spef_of,$(TOP)): $(TOP)/handoff/%.spef: $(TOP)/6_final.odb
+	$(handoff_spef)
+
+# Each SDC is written and checked on its corner's hand-off SPEF, so OpenSTA parses that first line too.
+define handoff_sdc
+MODE=$(handoff_mode) CORNER=$(handoff_corner) SPEF=$(@D)/$(handoff_corner).spef INPUT=$< OUTPUT=$@ \
+	$(OPENROAD) -log $(@:.sdc=.log) flow/handoff_sdc.tcl
+CORNER=$(handoff_corner) SPEF=$(@D)/$(handoff_corner).spef CHECK_SDC=$@ RECORD=$(@:.sdc=.slack) INPUT=$< \
+	$(OPENROAD) -log $(@:.sdc=_check.log) checks/handoff_sdc.tcl
+endef
+handoff_sdc_deps = $(call sum,flow/handoff_sdc.tcl checks/handoff_sdc.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+
+$(call handoff_sdc_of,$(LANE)): $(LANE)/handoff/%.sdc: $(LANE)/6_final.odb $(call handoff_spef_of,$(LANE)) \
+		$(call handoff_sdc_deps,cdr_lane) $(LANE_DEPS)
+	$(handoff_sdc)
+
+$(call handoff_sdc_of,$(TOP)): $(TOP)/handoff/%.sdc: $(TOP)/6_final.odb $(call handoff_spef_of,$(TOP)) \
+		$(call handoff_sdc_deps,edasich_cdr) $(TOP_DEPS) $(TOP)/lane_timing.copy
+	$(handoff_sdc)
+
+# The check must fail on an SDC that drops the reference pins without adding their arrival:
+# here the lane's functional mode at the slow corner.
+.PHONY: handoff_sdc_fails
+handoff_sdc_fails: $(LANE)/handoff/func_slow.sdc
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(LANE)/handoff/func_slow_applied.sdc > $(LANE)/handoff/wrong_func_slow.sdc
+	! DESIGN=cdr_lane BUILD_DIR=$(LANE) MACROS= BLOCKS= CORNER=slow SPEF=$(LANE)/handoff/slow.spef \
+		CHECK_SDC=$(LANE)/handoff/wrong_func_slow.sdc RECORD=$(LANE)/handoff/func_slow.slack INPUT=$(LANE)/6_final.odb \
+		$(OPENROAD) checks/handoff_sdc.tcl > $(LANE)/handoff/wrong_func_slow.log
+	grep -E '^FAIL +(setup|hold) +(group|port)' $(LANE)/handoff/wrong_func_slow.log
+
+# Each level's files for the chip, its SDC and SPEF named for their mode and corner
+# The folders are cleared first, so that no SDC of an earlier hand-off, which sourced the sign-off
+# helper, stays beside the new ones.
+handoff: $(LANE)/6_final.gds $(TOP)/6_final.gds views $(TOP_VIEWS) \
+		$(foreach level,$(LANE) $(TOP),$(call handoff_sdc_of,$(level)) $(call handoff_spef_of,$(level)))
+	rm -rf $(HANDOFF)/cdr_lane $(HANDOFF)/edasich_cdr
 	mkdir -p $(HANDOFF)/cdr_lane $(HANDOFF)/edasich_cdr
 	cp $(LANE)/6_final.gds $(HANDOFF)/cdr_lane/cdr_lane.gds
 	cp $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib $(HANDOFF)/cdr_lane/
 	cp $(LANE)/6_final.v $(HANDOFF)/cdr_lane/cdr_lane.v
-	cp $(LANE)/6_final_slow.spef $(HANDOFF)/cdr_lane/cdr_lane.spef
-	cp constraints/cdr_lane*.sdc $(HANDOFF)/cdr_lane/
 	cp $(TOP)/6_final.gds $(HANDOFF)/edasich_cdr/edasich_cdr.gds
 	cp $(TOP_VIEWS) $(HANDOFF)/edasich_cdr/
 	cp $(TOP)/6_final.v $(HANDOFF)/edasich_cdr/edasich_cdr.v
-	cp $(TOP)/6_final_slow.spef $(HANDOFF)/edasich_cdr/edasich_cdr.spef
-	cp constraints/edasich_cdr*.sdc $(HANDOFF)/edasich_cdr/
+	for level in cdr_lane edasich_cdr; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp build/$$level/handoff/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+			for mode in $(HANDOFF_MODES); do \
+				cp build/$$level/handoff/$${mode}_$$corner.sdc $(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc; \
+			done; \
+		done; \
+	done
 
 # Layout pictures in doc/images, drawn by KLayout from the final GDS of each level
 .PHONY: pictures

@@ -20,9 +20,18 @@ Hand-off views
    LEF           ``edasich_cdr.lef``, abstract of the routed top  ``cdr_lane.lef``
    Liberty       ``edasich_cdr_{slow,typical,fast}.lib``          ``cdr_lane_{slow,typical,fast}.lib``
    netlist       ``edasich_cdr.v``, partitions as instances       ``cdr_lane.v``
-   SPEF          ``edasich_cdr.spef``, slow corner                ``cdr_lane.spef``, slow corner
-   SDC           by mode: flow, ``func``, ``shift``               by mode: flow, ``func``, ``shift``
+   SPEF          ``edasich_cdr_CORNER.spef``, one extraction      ``cdr_lane_CORNER.spef``
+   SDC           ``edasich_cdr_MODE_CORNER.sdc``, stand-alone     ``cdr_lane_MODE_CORNER.sdc``
    ============  ==============================================  ==============================================
+
+CORNER is ``slow``, ``typical`` or ``fast``, and MODE ``func`` or ``shift``. ASAP7 has one set of
+extraction rules, so a level's three SPEF are the same extraction of the routed layout, as the first
+line of each says. The project's SDC count the port budgets from each clock's mean register arrival
+through a helper of the sign-off installation; ``flow/handoff_sdc.tcl`` writes them as applied to the
+routed level at each corner, with that arrival added into the budgets, so each file stands alone and
+holds only for this layout at its corner. ``checks/handoff_sdc.tcl`` times each file alone and
+matches the worst setup and hold slack of every path group and every port under the original to
+within 0.1 ps.
 
 The abstracts block every layer that the level uses over its whole outline (M1 to M9 at the top, M1
 to M6 in the partition), so the chip reaches the block only at its pins and routes around it. The Liberty views are written by OpenSTA's
