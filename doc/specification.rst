@@ -552,7 +552,7 @@ of 3,500 ps, whose tree of about 1.5 ns missed that half cycle by 1.4 ns in shif
 sat at the end of a chain of 30 buffers through the top's registers. The eight partition pins
 therefore leave the net before the electrical repair for a branch of their own, a ``BUFx12f`` at
 their centroid driven from the port's buffer, which the repair then builds into a short tree of its
-own, apart from the top's 4,677 scan enables, which have the whole shift cycle. The sign-off ``func`` mode holds both at 0 by case analysis.
+own, apart from the scan enables of the top's 4,433 scan registers and 96 clock gates, which have the whole shift cycle. The sign-off ``func`` mode holds both at 0 by case analysis.
 The sign-off ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that the gated
 registers get a shift clock in sign-off too.
 
@@ -1155,14 +1155,16 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes
    * - timing of the top with the partitions flat, against the budget split
      - own flat timing run (``make flat_timing``)
-     - run on the final netlists: setup -7.4 ps and hold -15.8 ps, listed in ``tb/pending``
+     - passes on run T14: setup +9.2 ps (slow), hold +21.5 ps (slow) and +4.9 ps (fast)
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
      - own Gray bus report (``make gray_bus``)
-     - passes in the lane and flat in every instance (109 ps and 15 ps at the slow corner)
+     - passes in the lane and flat in every instance (108.7 ps and 12.5 ps at the slow corner,
+       run T14)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
      - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
-     - own report passes at both levels (``core_clk`` 403 ps and 86 ps over every sink at the slow
-       corner); sign-off ``clocks`` fails at the top on clock-pin slew
+     - own report passes at both levels (``core_clk`` 420.2 ps and 93.4 ps over every sink at the
+       slow corner, run T14); sign-off ``clocks`` fails at the top on the clock-pin slew at TT of 23
+       register pins (67.3 ps at worst, listed in ``tb/pending``)
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on
@@ -1170,7 +1172,7 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes on the placed databases
    * - SLVT share of at most 32% of cells
      - own ``checks/figures.tcl`` (``make figures``)
-     - passes (0.1% lane, 1.8% top)
+     - passes (0.1% lane, 0.6% top, run T14)
    * - benches catch drawn mutants (85% of 30, 70% of 20 in control logic)
      - sign-off ``mutants`` at both levels
      - passes at both levels (lane 30 of 30 and 20 of 20, top 26 of 30 and 18 of 20)
