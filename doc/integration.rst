@@ -3,8 +3,9 @@ Integration notes
 =======================
 
 What chip integration receives for ``edasich_cdr``, and what it must know to place, supply, time and
-test the block. The ports, registers and their timing budgets are in ``interface.rst``; the plan
-behind them is in ``specification.rst``. Figures name the run that made them (see ``runs/``).
+test the block. The ports, registers and their timing budgets are in the interface document
+(edasich-cdr interface), and the plan behind them in the specification. Figures name the run that
+made them (see ``runs/``).
 
 Hand-off views
 ==============
@@ -16,12 +17,12 @@ Hand-off views
    ============  ==============================================  ==============================================
    view          ``edasich_cdr`` (the block)                     ``cdr_lane`` (placed eight times inside it)
    ============  ==============================================  ==============================================
-   GDS           ``edasich_cdr.gds``, partitions' cells merged    ``cdr_lane.gds``
-   LEF           ``edasich_cdr.lef``, abstract of the routed top  ``cdr_lane.lef``
-   Liberty       ``edasich_cdr_{slow,typical,fast}.lib``          ``cdr_lane_{slow,typical,fast}.lib``
-   netlist       ``edasich_cdr.v``, partitions as instances       ``cdr_lane.v``
-   SPEF          ``edasich_cdr_CORNER.spef``, one extraction      ``cdr_lane_CORNER.spef``
-   SDC           ``edasich_cdr_MODE_CORNER.sdc``, stand-alone     ``cdr_lane_MODE_CORNER.sdc``
+   GDS           ``edasich_cdr.gds``, partitions merged          ``cdr_lane.gds``
+   LEF           ``edasich_cdr.lef``, abstract of the top          ``cdr_lane.lef``
+   Liberty       ``edasich_cdr_{slow,typical,fast}.lib``         ``cdr_lane_{slow,typical,fast}.lib``
+   netlist       ``edasich_cdr.v``, partitions as instances      ``cdr_lane.v``
+   SPEF          ``edasich_cdr_CORNER.spef``, one extraction     ``cdr_lane_CORNER.spef``
+   SDC           ``edasich_cdr_MODE_CORNER.sdc``, stand-alone    ``cdr_lane_MODE_CORNER.sdc``
    ============  ==============================================  ==============================================
 
 CORNER is ``slow``, ``typical`` or ``fast``, and MODE ``func`` or ``shift``. ASAP7 has one set of
@@ -55,38 +56,118 @@ insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) is written for a
 by about 3 ps for every further 10 ps of slew at the pin (52 ps for an ideal edge, 64 ps for a 40 ps
 edge at the lane's ``core_clk``, slow corner).
 
-Clocks, resets and modes
-========================
+Clocks
+======
 
 ``core_clk`` (888 ps) enters at the middle of the east edge, ``hclk`` (2.5 ns) at the north edge and
 each ``laneN_clk`` (903 ps) on the west edge beside its partition. They are asynchronous to each
-other. The port budgets count from each clock's mean arrival at its port registers, which is the
-block's insertion: about 380 ps for ``core_clk`` and 480 ps for ``hclk`` at the slow corner in the
-tree stage of run T11, so a chip clock tree that balances the block with its neighbours must
-account for it. The resets assert at once and are released inside the block after two edges of their
-clock (``interface.rst``).
+other. The port budgets count from each clock's mean arrival at its registers, so a chip clock tree
+that balances the block against its neighbours must allow for the block's own insertion, given below
+from the block's clock pin to its registers (own clock-tree check, run T14, extracted).
+
+.. table:: Clock insertion of the block (T14)
+
+   ===============  ================  ==========================  ==========================
+   clock            sinks             slow, min and max (ps)      fast, min and max (ps)
+   ===============  ================  ==========================  ==========================
+   ``core_clk``     4,333             326.8, 420.2                198.1, 266.2
+   ``hclk``         1,064             397.1, 497.0                249.2, 322.3
+   ``laneN_clk``    3,212 each        223.2, 258.9                131.0, 149.4
+   ===============  ================  ==========================  ==========================
+
+The ``core_clk`` figures cover every sink of the clock at the top: the top's registers, the 24 SRAM
+clock pins and every register inside the eight partitions. A ``laneN_clk`` reaches only partition N.
+
+Resets
+======
+
+Each reset asserts at once and is released inside the block, so the chip needs no timing on its
+assertion.
+
+.. list-table:: Resets by domain
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - reset
+     - domain
+     - behaviour
+   * - ``laneN_rst_n``
+     - partition N's ``laneN_clk``
+     - Asserted at once and released after two ``laneN_clk`` edges. The lane's registers return to
+       their reset values, and its register accesses get ERROR until the lane is out of reset.
+   * - ``core_rst_n``
+     - ``core_clk``: deskew, FEC output, histograms and the partitions' core side
+     - Asserted at once and released after two ``core_clk`` edges. The histograms clear
+       themselves afterwards, and lane and top registers keep their values.
+   * - ``hresetn``
+     - ``hclk``: AHB slave, top registers and bridges
+     - Synchronous, released on an ``hclk`` edge. Lane registers keep their values.
+   * - ``test_mode``
+     - every reset synchronizer
+     - Held at 1 in scan tests, which forces each synchronizer's output inactive.
+
+The interface document (section "Resets, stopped clocks and timeouts") gives the outcome of each
+access that a reset meets.
+
+Scan
+====
 
 In ``shift`` every clock port runs at the tester's 200 MHz, ``test_mode`` is held at 1 and
-``scan_en`` comes from the tester 500 to 600 ps after its shift clock's edge. The block has 33
-chains (``scan_in[3N+2:3N]`` for lane N's ``laneN_clk`` chains, ``scan_in[24+N]`` for lane N's and
-row N's ``core_clk`` chain, ``scan_in[32]`` for ``hclk``), each on one clock, so no lockup latch is
-needed between them. Each partition's chain ports and its row's ``core_clk`` chain ports sit on the
-east edge among that row's FEC bits, and ``scan_en``, ``test_mode`` and chain 32 on the south edge.
+``scan_en`` comes from the tester 500 to 600 ps after its shift clock's edge. Each chain is on one
+clock, so no lockup latch is needed between chains. The scan cells have only an inverted output, so
+a chain passes its data inverted or not by the parity of its cells and inverters, which the
+scan-shift check lists chain by chain (``make scan_shift``).
+
+.. table:: Scan chains
+
+   ==================  =============  ==================================  =================
+   chains              clock          cells                               ports
+   ==================  =============  ==================================  =================
+   ``3N`` to ``3N+2``  ``laneN_clk``  1,063, 1,062 and 1,063 in           east edge, beside
+                                      partition N                         row N
+   ``24+N``            ``core_clk``   69 in partition N, then 415 to      east edge, beside
+                                      524 in row N                        row N
+   ``32``              ``hclk``       896                                 south edge
+   ==================  =============  ==================================  =================
+
+The longest chains are the partitions' 1,063 cells, which take 5.3 us to load at 200 MHz. ``scan_en``, ``test_mode`` and chain 32's ports sit on the south edge.
 
 Supply
 ======
 
 VDD and VSS are M9 straps at a 21.6 um pitch, alternating, 1.6 um wide and 3.6 um over the SRAM
 column and the strap west of it, where the deskew SRAMs draw most of their current (the wide straps
-keep their centres, so the bumps stay over them). The drop analysis feeds the
-grid at flip-chip bumps no more than 50 um apart over the straps, denser over the SRAM and row-slice
-column, as ``signoff/edasich_cdr_bumps.toml`` lists them; the chip's bump map must give at least
-that. The block's static drop limit is 2.2% of the 3% budget per rail, the partition's 0.8% the rest.
-Power at the workload was 279.9 mW in run T11, with each partition at the 17.8 mW of its own
-sign-off and the 16 SRAMs as sign-off takes them, an estimate.
+keep their centres, so the bumps stay over them). The chip must provide flip-chip bumps of 16 um on
+these straps at least as densely as the drop analysis assumed (``signoff/edasich_cdr_bumps.toml``,
+generated by ``flow/bumps.tcl``):
 
-Open items
-==========
+- each rail's bumps stand in columns over every other M9 strap of that rail, 43.2 um apart, and
+  50 um apart along a column, with the VSS rows 25 um from the VDD rows;
+- over the SRAM and row-slice column, the densest load of the die, every M9 strap of each rail
+  carries a column (21.6 um apart).
+
+The block's static drop limit is 2.2% of the 3% budget per rail, and the partition's 0.8% is the
+rest. Run T14 reads 1.54% on VDD and 1.84% on VSS (12.9 mV). Power at the workload is 280.1 mW in run T14, with each partition
+at the 17.8 mW of its own sign-off (run L10) and the 16 SRAMs as sign-off takes them, so it is an
+estimate.
+
+What the views leave out and what was not checked
+=================================================
+
+- The Liberty views' setup and hold constraints are scalars, written without port drivers, for the
+  input transition stated above. The SRAM macros have a typical view only, so every figure that
+  rests on their arcs is an estimate.
+- The kit has one set of extraction rules, so the slow, typical and fast SPEF are the same
+  extraction and only the cells' corners differ.
+- No crosstalk, noise or dynamic drop analysis was run, and no electromigration check, since the
+  kit's technology files carry no current limits.
+- Antenna rules are not judged, since the kit has none.
+- The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts
+  no device, and traces the partitions to their pins without checking inside them there (each
+  partition has its own sign-off). The SRAMs' cells are empty in the GDS, since the kit has no
+  layout for them.
+- The hand-off SDC hold only for this layout: a changed clock tree changes the arrivals written
+  into them.
 
 The README lists what is signed off and what is open at each commit, and ``tb/pending`` gives each
 open item with its figure and cause.

@@ -39,6 +39,9 @@ with 12.
    T12    top        global route      177.6 x 544.3    -27.7     --        --       0             --     --
    T13    top        global route      177.6 x 544.3    -21.6     -24.8     +20.0    0             --     --
    T13    top        GDS, sign-off     177.6 x 544.3    -5.2      -95.7     +17.7    0             0      3,886.9 cells, 65,848.8 macros
+   L10    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
+   T14    top        global route      177.6 x 544.3    +10.6     0         +20.0    0             --     --
+   T14    top        GDS, sign-off     177.6 x 544.3    +9.2      0         +18.5    0             0      4,009.6 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -62,6 +65,10 @@ the top's last stages. L9 repeats L8's layout and sign-off figures exactly. T12 
 sink stage in a scratch clone with L8's lane (``clock_trees.rst``); its row is after the global
 route stage's repair, worst at ``scan_en`` into partition 7 against the flow's bound. T13's global
 route row is likewise at ``scan_en`` into partition 7.
+
+L10 and T14 are one ``make -k -j3 signoff`` into an empty ``build/`` with the flow of commit
+7aa297b, at the Makefile's thread counts (``clock_trees.rst``). The lane repeats L8 and L9 exactly.
+T14's global route row is after that stage's repair, and its sign-off row is the final layout.
 
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to

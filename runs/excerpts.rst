@@ -2,7 +2,7 @@
 Report excerpts
 ================
 
-Excerpts of the sign-off and own-check output of runs L8, T9 and T11 (see ``clock_trees.rst``), copied
+Excerpts of the sign-off and own-check output of runs L8, T9, T11, T13, L10 and T14 (see ``clock_trees.rst``), copied
 from the runs' console output; the full reports stay in ``build/signoff`` and ``build/reports``.
 
 L8, ``signoff run signoff/cdr_lane.toml``
@@ -264,3 +264,50 @@ T13, own checks on the same layout
     scan flops 30489, on chains 30489, missing 0, on two chains 0
     scan inputs checked 4433, with a hold check 4433, without 0
     four_state: PASS: every checked control output of both levels is known after reset
+
+L10 and T14, ``signoff run`` of ``make signoff`` into an empty build
+====================================================================
+
+The electrical lines are followed in the output by the text of T13's pending row, which was still
+listed when the run began. It is left out here.
+
+::
+
+    SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  parasitics   3 of 3 items passed, 153 s
+    OPEN  electrical   9 of 13 items passed, 154 s
+            fail slew/func/SS: 1 pins over; worst scan_en_branch_buffer/A 0.3734 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst scan_en_branch_buffer/A 0.3365 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst scan_en_branch_buffer/A 0.3734 ns (at most 0.32)
+            fail slew/shift/TT: 1 pins over; worst scan_en_branch_buffer/A 0.3365 ns (at most 0.32)
+    FAIL  slack        39 of 40 items passed, 155 s
+            fail pending/*: nothing fails under the pending row edasich_cdr:slack: remove the row
+    PASS  corners      11 of 11 items passed, 155 s
+    PASS  grid         7 of 7 items passed, 319 s
+    PASS  equiv        6 of 6 items passed, 420 s
+    PASS  crossings    10 of 10 items passed, 442 s
+    PASS  lvs          7 of 7 items passed, 789 s
+    PASS  bench        24 of 24 items passed, 1179 s
+    PASS  routing      6 of 6 items passed, 1189 s
+    PASS  exceptions   3 of 3 items passed, 1192 s
+    FAIL  clocks       14 of 16 items passed, 1192 s
+            fail slew/func/TT: 67.272 ps (at most 60), row[5].u_bridge.histogram_access$_SDFFE_PN0P_/CLK; 23 of 4677 pins over
+            fail slew/shift/TT: 67.272 ps (at most 60), row[5].u_bridge.histogram_access$_SDFFE_PN0P_/CLK; 23 of 4677 pins over
+    PASS  constrained  19 of 19 items passed, 1192 s
+    PASS  sdc          31 of 31 items passed, 1196 s
+    PASS  coverage     3 of 3 items passed, 1244 s
+    PASS  macros       15 of 15 items passed, 1387 s
+    PASS  power        12 of 12 items passed, 1629 s
+    PASS  gatesim      24 of 24 items passed, 1639 s
+    PASS  ir           2 of 2 items passed, 1884 s
+    PASS  rtl          6 of 6 items passed, 1948 s
+    PASS  mutants      2 of 2 items passed, 3177 s
+    PASS  drc          3 of 3 items passed, 3859 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL edasich_cdr (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
