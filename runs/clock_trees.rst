@@ -5,9 +5,10 @@ Scan and clock tree stages
 Scan insertion (L6, T8)
 =======================
 
-The scan step swaps 3,257 lane registers (3,113 ``DFFHQNx1``, 144 ``DFFLQNx1``) and 4,677 top
-registers for ``SDFHx1`` and ``SDFLx1`` before placement and keeps the 36 synchronizer stages of the
-lane out of the chains. With the larger scan cells the lane measured 61.9% on the old 215-row core
+The scan step swaps 3,257 lane registers (3,113 ``DFFHQNx1``, 144 ``DFFLQNx1``) and 4,433 of the
+top's 4,677 registers for ``SDFHx1`` and ``SDFLx1`` before placement and keeps the synchronizer
+stages (36 in the lane, 242 at the top) and the top's two reset synchronizer flops out of the
+chains. With the larger scan cells the lane measured 61.9% on the old 215-row core
 before repair, so the core grew to 225 rows (60.75 um) and the die to 123.66 x 61.83 um. The placed
 lane then measured 56.9% (L6), and 58.4% after the clock tree and hold repair::
 
@@ -468,3 +469,112 @@ The own checks on the same layout (``make signoff``'s second part):
   puts them: its pattern for them held brackets that ``string match`` reads as a character class.
   With the pattern fixed (commit after 2614b52) it passes on T13's placement, run by hand with the
   same command as ``make check_floorplan``.
+
+L10 and T14: one ``make signoff`` from an empty build
+======================================================
+
+The cached build was gone at the start of this run, so L10 and T14 are one ``make -k -j3 signoff``
+into an empty ``build/`` of a fresh checkout, at the Makefile's thread counts (6, and 12 for
+detailed routing and the ECO stage). The flow is that of commit 7aa297b. Later commits change no
+input of a stage (benches, documents, the hand-off rules).
+
+Three changes came in from T13's misses (commit 7aa297b):
+
+- **Buffers beside partition pins.** The slew misses at ``u_lane2/scan_en`` (104.2 ps),
+  ``u_lane0/reg_host_reset`` (64.6 ps) and ``u_lane7/test_mode`` (61.4 ps) were all on nets that
+  run tens to hundreds of microns to the pin, where the global route's estimate read under the
+  views' 60 ps and the extraction over it. The resize stage now puts a ``BUFx4`` just east of each
+  shared partition input (``scan_en``, ``test_mode``, ``core_rst_n``, the register request, address
+  and write data, and the host reset handshake), 368 pins in all, so each pin sees a few microns of
+  wire from its own driver.
+- **Setup margin.** Global route and the ECO stage repair setup to 10 ps of margin, since sign-off
+  read the ``fec_ready`` paths 1.8 ps (T11) and 5.2 ps (T13) short after the flow's last repair had
+  passed them. The ECO stage also repairs slew and capacitance with 10% of margin, as global route
+  does.
+- **The flow's ``scan_en`` bound and the swap stage.** T13's flow read -41.1 ps against the
+  1,900 ps bound where sign-off's shift mode read +128.1 ps, so the bound is now 2,000 ps. The
+  threshold-swap stage now runs whatever slew misses remain (in T13 three partition-pin slews kept it
+  from the swap that fec_ready needed), and the ECO stage leaves setup misses up to 15 ps to it when
+  slew, capacitance and hold are met.
+
+The lane's stages are unchanged by these, and L10 repeats L8 and L9 exactly: setup +16.8 ps, hold
++5.3 ps, cell area 4,336.5 um2, 17.8 mW, SIGNOFF PASS (and PASS with ``--release``).
+
+A first ``make signoff`` ran the lane's resize stage again after its first build: the checksum of
+``flow/resize.tcl`` had been rewritten by hand after the lane's stage ran, which left the checksum
+file newer than the stage. It was stopped at the lane's clock tree stage. The lane's clock tree
+stage, run again in a scratch folder from the newly written placement, gave a database byte for
+byte equal to the first one (the same MD5), so the placement was the same, and the later lane
+stages were kept with their dates set after it.
+
+The top's global route read +10.6 ps of setup (``fec_ready`` +11.4 ps), +20.0 ps of hold and no
+overflow. Detailed routing took 61 minutes
+with 12 threads and ended with no violation. On its extraction the ECO stage read 20 slew misses,
+all on ``scan_en``'s tree through row 6 against the top's 320 ps (worst 383.2 ps at the branch
+buffer's input), -34.9 ps of setup and -1.7 ps of hold:
+
+.. code-block:: text
+
+   row[7].u_deskew.u_previous_gate.u_icg/SE (ICGx1_ASAP7_75t_R) 2155.97 2190.90  -34.92 (VIOLATED)
+   u_deskew_sram7.u_macro/wdata_in[25] (fakeregfile_64x64) 1129.87 1144.81  -14.94 (VIOLATED)
+   u_lane0/scan_en (cdr_lane)           1011.32 1038.64  -27.32 (VIOLATED)
+   u_lane7/scan_en (cdr_lane)           1011.32 1042.47  -31.15 (VIOLATED)
+   u_histogram_sram3.u_macro/wd_in[15] (fakeram7_256x32)  311.49  309.84   -1.66 (VIOLATED)
+
+The ``scan_en`` setup misses are against the flow's bound only. The SRAM write data miss is
+functional, and the SRAM hold miss is against the flow's 20 ps hold margin. The stage repaired and
+routed the whole design again.
+
+After the route the threshold-swap stage read one slew miss (the branch buffer's input), -63.6 ps
+of setup, all of it against the flow's ``scan_en`` bound, and +18.5 ps of hold, and made five swaps
+(among them the ``BUFx2`` on that net, to SLVT). The final and GDS stages followed.
+
+``signoff run`` on T14:
+
+- ``slack``: every setup and hold check passes, functional setup +9.2 ps at SS (+123.8 ps TT,
+  +140.4 ps FF), shift-mode setup +18.0 ps at SS and hold +18.5 ps at worst (FF). The check still
+  read FAIL, since ``tb/pending`` listed T13's ``fec_ready`` miss, under which nothing failed any
+  more; the row is removed.
+- ``electrical`` misses at one pin, the partitions' ``scan_en`` branch buffer's input, at
+  373.4 ps (SS) and 336.5 ps (TT) against the top's 320 ps. Its driver is the ``BUFx2`` that the
+  ECO stage put on the 160 um net from the ``scan_en`` tree, on parasitics estimated for that net
+  (the repair read the design as passing). The route took the net to 396.9 ps and the swap stage's
+  SLVT to 373.4 ps. On the same extraction a ``BUFx4`` in its place clears it (OpenSTA, with
+  ``replace_cell``). Every partition input pin is within the views' 60 ps.
+- ``clocks`` misses the 60 ps clock-pin slew at TT at 23 register clock pins (61.9 to 67.3 ps),
+  22 on ``hclk`` leaves of rows 4 and 5's bridges, the AHB slave and the top registers, one on a
+  ``core_clk`` leaf of row 5's histogram. The SRAM clock pins read up to 70.9 ps there as well, and
+  sign-off does not judge them. T13's trees passed this check, and the cause is not traced yet.
+- lock, placement, size, structure, design, parasitics, corners, grid, equivalence, crossings,
+  LVS, bench, routing, exceptions, constrained, SDC, coverage, macros, power, gate simulation,
+  static drop and the RTL comparison pass, and DRC is clean and the mutants pass.
+
+The own checks on the same layout: flat setup +9.2 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF),
+every phase code +34.1 ps or more from ``laneN_clk`` at its pin; ``core_clk`` insertion 420.2 ps
+and skew 93.4 ps at SS (266.2 and 68.1 ps at FF) over all 4,333 sinks, with the partitions' pins
+at 285.4 to 321.6 ps and the SRAM clock pins at 357.4 to 414.2 ps; every Gray pointer bus 108.7 ps
+and 12.5 ps of spread at most (slow); SLVT 0.6% of the top's cells, channels 2.97 um; the
+floorplan check passes; the scan shift simulation shifted all 33 chains (30,489 scan flops with the
+partitions'), the shift-mode hold check found a hold check at all 4,433 of the top's scan inputs
+(3,257 in the lane), and the four-state run passed at both levels.
+
+.. table:: T14 against T13 (sign-off and own checks, slow corner unless named)
+
+   ==================================  ===================  ===================
+   figure                              T13                  T14
+   ==================================  ===================  ===================
+   functional setup                    -5.2 ps              +9.2 ps
+   shift-mode setup                    +128.1 ps            +18.0 ps
+   hold (FF)                           +17.7 ps             +18.5 ps
+   partition input slew, worst         104.2 ps             within 60 ps
+   top slew misses                     none                 1 pin, 373.4 ps
+   clock-pin slew at TT                met                  23 pins, 67.3 ps
+   flat setup                          -6.5 ps              +9.2 ps
+   ``core_clk`` insertion, skew        427.8 ps, 99.3 ps    420.2 ps, 93.4 ps
+   cell area                           3,886.9 um2          4,009.6 um2
+   ==================================  ===================  ===================
+
+A trial of the fix for the electrical miss ran beside the sign-off, in a scratch folder and outside
+the flow: the ``BUFx2`` swapped for a ``BUFx4`` on the swap stage's database, every other cell
+locked for legalization, the two nets' wires removed and the design routed again with every other
+wire kept (the mechanism of the clock ECO, which did not converge on T13). It had not finished when this record was written: after about an hour, with four threads beside the sign-off run, the router was still preparing its guides and pin access for the whole design, so its outcome is not known.

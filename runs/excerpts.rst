@@ -311,3 +311,25 @@ listed when the run began. It is left out here.
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF FAIL edasich_cdr (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+T14, own checks on the same layout
+==================================
+
+::
+
+    PASS  core_clk   all          insertion 74.2 ps (at most 120), skew 3.6 ps (at most 100), 85 sinks
+    PASS  core_clk   all          insertion 44.8 ps (at most 120), skew 3.8 ps (at most 100), 85 sinks
+    PASS  setup WNS 9.2 ps, TNS 0.0 ps
+    PASS  hold  WNS 21.5 ps, TNS 0.0 ps
+    INFO  setup WNS 49.8 ps, TNS 0.0 ps
+    PASS  hold  WNS 4.9 ps, TNS 0.0 ps
+    PASS  core_clk   all          insertion 420.2 ps (at most 590), skew 93.4 ps (at most 100), 4333 sinks
+    PASS  core_clk   all          insertion 266.2 ps (at most 590), skew 68.1 ps (at most 100), 4333 sinks
+    PASS  slvt-share   0.6% of 30363 cells (at most 32%)
+    PASS  channels     8 partitions, widest channel 2.97 um (at most 12)
+    scan inputs checked 4433, with a hold check 4433, without 0
+    four_state: PASS: every checked control output of both levels is known after reset
+    Gray bus edasich_cdr slow: all passed
+    Gray bus edasich_cdr fast: all passed
+    scan shift passed on 33 chains
+    floorplan check: all passed
