@@ -544,7 +544,10 @@ of setup, all of it against the flow's ``scan_en`` bound, and +18.5 ps of hold, 
 - ``clocks`` misses the 60 ps clock-pin slew at TT at 23 register clock pins (61.9 to 67.3 ps),
   22 on ``hclk`` leaves of rows 4 and 5's bridges, the AHB slave and the top registers, one on a
   ``core_clk`` leaf of row 5's histogram. The SRAM clock pins read up to 70.9 ps there as well, and
-  sign-off does not judge them. T13's trees passed this check, and the cause is not traced yet.
+  sign-off does not judge them. T13's trees passed this check. The 22 ``hclk`` pins are all the
+  sinks of one leaf, ``leaf_split_net_55177``, which the tree stage's leaf split
+  (``clock_split_buffer`` ``BUFx4``, ``clock_leaf_span`` 60 um) drives from one ``BUFx4`` across
+  rows 4 and 5 and the top registers; the ``core_clk`` pin hangs on a ``BUFx8`` leaf of 20 sinks.
 - lock, placement, size, structure, design, parasitics, corners, grid, equivalence, crossings,
   LVS, bench, routing, exceptions, constrained, SDC, coverage, macros, power, gate simulation,
   static drop and the RTL comparison pass, and DRC is clean and the mutants pass.

@@ -101,7 +101,8 @@ Closed at this commit:
 Open (each stands in `tb/pending` with its figure and cause):
 - `edasich_cdr:clocks`: 23 register clock pins at 61.9 to 67.3 ps at TT against 60 ps in T14, 22
   of them on `hclk` leaves of rows 4 and 5, the AHB slave and the top registers, one on `core_clk`
-  in row 5's histogram. T13's trees passed, and the cause is not traced yet. The flow checks no
+  in row 5's histogram. The 22 `hclk` pins are every sink of one leaf that the tree stage's leaf
+  split drives from a `BUFx4` across rows 4 and 5 and the top registers. The flow checks no
   clock-pin slew at TT.
 - `edasich_cdr:electrical`: `scan_en_branch_buffer/A` at 373.4 ps (SS) against 320 ps in T14. The
   ECO stage's repair put a `BUFx2` on the 160 um net into it on estimated parasitics, and the route
