@@ -105,13 +105,15 @@ Open (each stands in `tb/pending` with its figure and cause):
   split drives from a `BUFx4` across rows 4 and 5 and the top registers. The flow checks no
   clock-pin slew at TT.
 - `edasich_cdr:electrical`: `scan_en_branch_buffer/A` at 373.4 ps (SS) against 320 ps in T14. The
-  ECO stage's repair put a `BUFx2` on the 160 um net into it on estimated parasitics, and the route
-  came out 38% slower than its estimate; a `BUFx4` there clears it on the same extraction.
-- Both need a resize of a few drivers on the routed design and a route of their nets only. The
-  stage that would do it (the clock ECO's mechanism) did not converge on T13, so it is not in the
-  flow yet; a trial of that route on T14 is recorded in `runs/clock_trees.rst`.
+  ECO stage's repair put a `BUFx2` on the 160 um net into it, holding it under 288 ps on estimated
+  parasitics, and the routed net read 396.9 ps; a `BUFx4` there clears it on the same extraction.
+- Both can be fixed by resizing two drivers on the routed design and routing their nets only, or
+  by building again from the tree stage with a larger leaf-split buffer and a larger slew margin in
+  the ECO stage's repair. The flow has no stage for the first yet: the clock ECO, which works that
+  way, did not converge on T13, and a trial of that route on T14 is recorded in
+  `runs/clock_trees.rst`.
 - The release: `signoff run --release` passed for the lane and was not run for the top, which is
-  not signed off.
+  not signed off, so no commit is called release 1.0.
 - CI took 59.9 minutes in a clean clone beside this run's routing, over the 20-minute aim (see Building and testing).
 
 ## Building and testing
