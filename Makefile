@@ -182,8 +182,21 @@ build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(ST
 
 # The top's clock ECO (flow/clock_eco.tcl) is not in the chain: on run T13 its route kept 634
 # M1 and M2 spacing violations through three iterations around the wires that it leaves in
-# place, and it was stopped. The threshold swaps follow the ECO stage directly.
-$(TOP)/5_5_eco_swap.odb: $(TOP)/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
+# place, and it was stopped.
+# Larger drivers where a register clock pin misses its slew limit at the typical corner or another
+# pin misses its own at the slow or fast corner, on the extracted design after the ECO stage, and
+# the design routed again (flow/eco_resize.tcl). The threshold swaps follow, since a route of the
+# whole design moves setup by some picoseconds: on run T14 the ECO stage's route lost the 10 ps of
+# margin that its repair had left.
+$(TOP)/5_4_eco_resize.odb: $(TOP)/5_3_eco.odb $(call sum,flow/eco_resize.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
+	CORNER=typical PHASE=CLOCK INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_clock.log) flow/eco_resize.tcl
+	CORNERS="slow fast" PHASE=SLEW INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_slew.log) flow/eco_resize.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco_resize.tcl
+	CORNER=typical PHASE=CHECK INPUT=$@ OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_check.log) flow/eco_resize.tcl
+	touch $@
+
+$(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_eco_resize.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
 	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
@@ -198,18 +211,7 @@ $(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_eco.odb $(call sum,flow/clock_eco.tcl flow/
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/clock_eco.tcl
 	touch $@
 
-# Larger drivers where a register clock pin misses its slew limit at the typical corner or another
-# pin misses its own at the slow or fast corner, on the extracted threshold-swapped design, and the
-# design routed again (flow/eco_resize.tcl).
-$(TOP)/5_6_eco_resize.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/eco_resize.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
-	CORNER=typical PHASE=CLOCK INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_clock.log) flow/eco_resize.tcl
-	CORNERS="slow fast" PHASE=SLEW INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_slew.log) flow/eco_resize.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
-		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco_resize.tcl
-	CORNER=typical PHASE=CHECK INPUT=$@ OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_check.log) flow/eco_resize.tcl
-	touch $@
-
-$(TOP)/6_final.odb: $(TOP)/5_6_eco_resize.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
+$(TOP)/6_final.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 build/%/6_final.odb: build/%/5_4_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(STAGE_DEPS)

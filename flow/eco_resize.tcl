@@ -7,8 +7,8 @@
 #   leaf split drives from a BUFx4 across rows 4 and 5 and the top registers read 61.9 to
 #   67.3 ps there.
 # - every pin's slew limit at the slow and fast corners, which the ECO stage repairs on estimated
-#   parasitics for the nets that it changes: in run T14 the routed net behind one of its buffers
-#   read 373.4 ps at the slow corner against 320.
+#   parasitics for the nets that it changes: in run T14 the net behind one of its buffers read
+#   396.9 ps at the slow corner against 320 once routed.
 # Each pin over its limit less the level's margin (eco_resize_margin, in percent) takes a larger
 # driver on its net: the smallest size of the driver's family, at the same threshold voltage,
 # that brings every load of that net and of the net ahead of the driver within the limits, judged
