@@ -201,6 +201,16 @@ $(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_eco_resize.odb $(call sum,flow/eco_swap.tcl)
 	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
 
+# The resize stage's check must fail where a register clock pin misses at the typical corner: here
+# on the ECO stage's output, ahead of the resize.
+.PHONY: eco_resize_check_fails
+eco_resize_check_fails: $(TOP)/5_3_eco.odb
+	mkdir -p build/eco_resize_check_fails
+	! DESIGN=edasich_cdr DESIGN_JSON=design.json SDC=constraints/edasich_cdr.sdc \
+		MACROS="fakeregfile_64x64 fakeram7_256x32" BLOCKS=cdr_lane BLACKBOXES=cdr_lane \
+		BUILD_DIR=build/eco_resize_check_fails CORNER=typical PHASE=CHECK INPUT=$< OUTPUT=build/eco_resize_check_fails/unused.odb \
+		$(OPENROAD) -log build/eco_resize_check_fails/check.log flow/eco_resize.tcl
+
 # On its own, the clock ECO runs as 'make clock_eco' and writes 5_4_clock_eco.odb.
 .PHONY: clock_eco
 clock_eco: $(TOP)/5_4_clock_eco.odb
