@@ -931,10 +931,10 @@ Sizes and margins
                                              two taps and scan (run L7); planned about
                                              126 x 63 um for three
    SRAM area        4,682 um2                8 x 234.1 um2 (64x64) plus 8 x 351.1 um2 (256x32)
-   top own cells    3,886.9 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
+   top own cells    4,010.0 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
                                              ties, about 0.15 um2 each), 323 um2 more for the scan
                                              cells of 4,433 registers, then taps, clock trees, port
-                                             buffers and repair (run T13)
+                                             buffers and repair (run T15)
    die              177.6 x 544.3 um         port strip, partition stack, SRAM column and row logic
                                              as above (run T9); planned about 180 x 570 um
    SRAM power       48 mW                    8 x 4 mW plus 8 x 2 mW
@@ -1155,16 +1155,16 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes
    * - timing of the top with the partitions flat, against the budget split
      - own flat timing run (``make flat_timing``)
-     - passes on run T14: setup +9.2 ps (slow), hold +21.5 ps (slow) and +4.9 ps (fast)
+     - passes on run T15: setup +8.7 ps (slow), hold +21.5 ps (slow) and +4.9 ps (fast)
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
      - own Gray bus report (``make gray_bus``)
      - passes in the lane and flat in every instance (108.7 ps and 12.5 ps at the slow corner,
-       run T14)
+       run T15)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
      - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
-     - own report passes at both levels (``core_clk`` 420.2 ps and 93.4 ps over every sink at the
-       slow corner, run T14); sign-off ``clocks`` fails at the top on the clock-pin slew at TT of 23
-       register pins (67.3 ps at worst, listed in ``tb/pending``)
+     - own report passes at both levels (``core_clk`` 420.3 ps and 93.4 ps over every sink at the
+       slow corner, run T15); sign-off ``clocks`` passes at both levels (clock-pin slew at TT
+       57.3 ps at worst at the top, run T15)
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on
@@ -1172,7 +1172,7 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes on the placed databases
    * - SLVT share of at most 32% of cells
      - own ``checks/figures.tcl`` (``make figures``)
-     - passes (0.1% lane, 0.6% top, run T14)
+     - passes (0.1% lane, 0.6% top, run T15)
    * - benches catch drawn mutants (85% of 30, 70% of 20 in control logic)
      - sign-off ``mutants`` at both levels
      - passes at both levels (lane 30 of 30 and 20 of 20, top 26 of 30 and 18 of 20)
@@ -1182,4 +1182,4 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
    * - setup and hold in every mode and corner, electrical rules, crossings, equivalence, DRC,
        LVS, power and static drop
      - full ``signoff run`` at both levels (``make signoff``)
-     - run at both levels; the misses stand in ``tb/pending``
+     - SIGNOFF PASS at both levels (runs L11 and T15), and ``signoff run --release`` passes at both

@@ -42,6 +42,8 @@ with 12.
    L10    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
    T14    top        global route      177.6 x 544.3    +10.6     0         +20.0    0             --     --
    T14    top        GDS, sign-off     177.6 x 544.3    +9.2      0         +18.5    0             0      4,009.6 cells, 65,848.8 macros
+   L11    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
+   T15    top        GDS, sign-off     177.6 x 544.3    +8.7      0         +9.8     0             0      4,010.0 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -70,9 +72,16 @@ L10 and T14 are one ``make -k -j3 signoff`` into an empty ``build/`` with the fl
 7aa297b, at the Makefile's thread counts (``clock_trees.rst``). The lane repeats L8 and L9 exactly.
 T14's global route row is after that stage's repair, and its sign-off row is the final layout.
 
+L11 and T15 are one ``make -k -j2 signoff`` at commit 0170bd0 with the ``build/`` that L10 and T14
+left: the lane's stages and the top's up to the ECO stage were kept by content, and the top's resize
+stage (``flow/eco_resize.tcl``) and the stages after it ran (``clock_trees.rst``). L11 repeats L10
+exactly. Both sign-off runs passed, and ``signoff run --release`` passed at both levels at commit
+b43f8ed (release 1.0).
+
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
-L8 and T8 to T11) and ``excerpts.rst`` (sign-off and own-check output of L8, T9 and T11).
+L11 and T8 to T15) and ``excerpts.rst`` (sign-off and own-check output of L8, T9, T11, T13, L10,
+T14, L11 and T15).
 
 Outline at RTL freeze
 =====================

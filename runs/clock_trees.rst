@@ -581,3 +581,73 @@ A trial of the fix for the electrical miss ran beside the sign-off, in a scratch
 the flow: the ``BUFx2`` swapped for a ``BUFx4`` on the swap stage's database, every other cell
 locked for legalization, the two nets' wires removed and the design routed again with every other
 wire kept (the mechanism of the clock ECO, which did not converge on T13). It had not finished when this record was written: after about an hour, with four threads beside the sign-off run, the router was still preparing its guides and pin access for the whole design, so its outcome is not known.
+
+L11 and T15: the resize stage
+=============================
+
+T14's two sign-off misses are slews that no stage of the flow judged where sign-off judges them:
+the register clock pins at the typical corner (no stage looked at that corner), and one pin whose
+net the ECO stage's repair had sized on estimated parasitics before its route. Commit 7cc081d adds a
+top stage for both, ``flow/eco_resize.tcl``, which commit 0170bd0 put between the ECO stage and
+the threshold swaps (``5_4_eco_resize``):
+
+- on the ECO stage's routed design, extracted, every register clock pin over 54 ps at the typical
+  corner (sign-off's 60 ps less 10%), and every pin within 10% of its slew limit at the slow or the
+  fast corner, is taken to its net's driver;
+- each such driver takes the smallest larger size of its family at the same threshold voltage with
+  which every load of its output net and of the net ahead of it meets that target, judged on the
+  same extraction with the larger cell in place; where none does, the stage stops with an error;
+- only the resized cells move in legalization, the design is routed again on its guides, and a
+  fresh extraction is checked at the typical corner (the stage fails on a clock pin over 60 ps);
+- the threshold swaps follow, so that they can take up the setup that a route of the whole design
+  moves (T14's ECO route lost the 10 ps of margin that its repair had left).
+
+A route of the touched nets only, with every other wire kept, was tried first, on T14's
+threshold-swapped design in a scratch folder with the same six edits and 12 threads: its first
+iteration took 16 minutes and left 708 violations, 304 M1 and 291 M2 metal spacing among them,
+the pattern in which the clock ECO's route stalled on T13. It was stopped, and the stage routes the
+whole design again as the ECO stage does. The stage first ran after the threshold swaps; it was
+moved ahead of them before its route had finished.
+
+L11 and T15 are one ``make -k -j2 signoff`` at commit 0170bd0 in this session's checkout, with the
+cached ``build/`` of L10 and T14: every stage input up to T14's ECO stage was unchanged by content,
+so the lane's stages and the top's up to the ECO stage were kept, and the resize stage and those
+after it ran. ``tb/pending`` lost its two rows at commit b43f8ed, before the top's sign-off run
+started; no stage reads it.
+
+On T14's ECO-stage design the stage read, at the typical corner, 4,677 register clock pins with a
+worst slew of 67.3 ps, 41 of them over 54 ps, on four leaves, and chose:
+
+.. code-block:: text
+
+   typical corner: 4677 register clock pins, worst slew 67.3 ps, 41 over 54.0 ps
+   clock driver leaf_split_55178: BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, worst load 49.7 ps
+   clock driver leaf_split_255198: BUFx4_ASAP7_75t_L to BUFx5_ASAP7_75t_L, worst load 52.9 ps
+   clock driver clkbuf_leaf_14_core_clk_regs: BUFx8_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, worst load 53.5 ps
+   clock driver leaf_split_65179: BUFx4_ASAP7_75t_L to BUFx5_ASAP7_75t_L, worst load 47.1 ps
+   97582 pins read, 2 over their slew limit less 10%
+   driver wire13783: BUFx2_ASAP7_75t_L to BUFx10_ASAP7_75t_L, worst load 1.1 ps under its target
+   driver place2043: BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L, worst load 53.8 ps under its target
+
+``wire13783`` drives the 160 um net into the partitions' ``scan_en`` branch buffer; no smaller
+size brought that pin under 288 ps on the extraction. Legalization moved the six cells 7.1 um in
+all. The route of the whole design took 52 minutes with 12 threads (8,243, 1,354, 910, 16, 1, 1
+and 0 violations), and the fresh extraction read no slew or capacitance miss, -47.3 ps of setup
+against the flow's ``scan_en`` bound and +9.8 ps of hold; at the typical corner the worst register
+clock pin read 57.3 ps. The threshold swaps then made nine swaps, all on the ``scan_en`` tree
+(``wire13783`` among them, to SLVT), and left -18.2 ps against the flow's bound, which is tighter
+than sign-off's shift mode.
+
+``signoff run`` on T15 (``make signoff``):
+
+- ``slack``: functional setup +8.7 ps at SS (+127.8 ps TT, +140.4 ps FF), shift-mode setup
+  +50.8 ps at SS, hold +9.8 ps at worst (FF). The worst hold path now starts on the resized
+  ``hclk`` leaf (``u_top_registers.freeze[5]``, on the leaf that the ``BUFx6f`` now drives) and ends
+  behind row 5's field clock gate (``row[5].u_bridge.reg_wdata[3]``); T14's worst was +18.5 ps.
+- ``electrical`` passes: the worst slew at SS is 294.1 ps (``place2711/A``), and the branch
+  buffer's input reads 276.9 ps at TT (336.5 ps in T14).
+- ``clocks`` passes: every register clock pin is within 60 ps at TT.
+
+The stage's check of the clock pins at the typical corner fails on the ECO stage's output, ahead of
+the resize (``make eco_resize_check_fails``): 23 register clock pins over 60 ps, worst 67.3 ps, the
+count and worst figure with which sign-off's ``clocks`` failed T14.

@@ -14,16 +14,16 @@ cdr_lane,synth_cells,26824
 cdr_lane,timed_endpoints,16496
 cdr_lane,wire_length_um,154049
 edasich_cdr,bench_throughput_gbps,425.079
-edasich_cdr,cell_area_um2,4009.59
+edasich_cdr,cell_area_um2,4009.95
 edasich_cdr,core_area_um2,95090.5
 edasich_cdr,die_area_um2,96645.1
 edasich_cdr,excepted_endpoints,4234
 edasich_cdr,exceptions,9
-edasich_cdr,hold_slack_ns,0.018486
+edasich_cdr,hold_slack_ns,0.009788
 edasich_cdr,max_delays_ns,0.7
 edasich_cdr,period_ns,0.888
-edasich_cdr,power_mw,280.104
-edasich_cdr,setup_slack_ns,0.009161
+edasich_cdr,power_mw,280.107
+edasich_cdr,setup_slack_ns,0.008687
 edasich_cdr,synth_cells,16810
 edasich_cdr,timed_endpoints,28990
-edasich_cdr,wire_length_um,242440
+edasich_cdr,wire_length_um,242447
