@@ -2,7 +2,7 @@
 Report excerpts
 ================
 
-Excerpts of the sign-off and own-check output of runs L8, T9, T11, T13, L10 and T14 (see ``clock_trees.rst``), copied
+Excerpts of the sign-off and own-check output of runs L8, T9, T11, T13, L10, T14, L11 and T15 (see ``clock_trees.rst``), copied
 from the runs' console output; the full reports stay in ``build/signoff`` and ``build/reports``.
 
 L8, ``signoff run signoff/cdr_lane.toml``
@@ -325,6 +325,72 @@ T14, own checks on the same layout
     PASS  hold  WNS 4.9 ps, TNS 0.0 ps
     PASS  core_clk   all          insertion 420.2 ps (at most 590), skew 93.4 ps (at most 100), 4333 sinks
     PASS  core_clk   all          insertion 266.2 ps (at most 590), skew 68.1 ps (at most 100), 4333 sinks
+    PASS  slvt-share   0.6% of 30363 cells (at most 32%)
+    PASS  channels     8 partitions, widest channel 2.97 um (at most 12)
+    scan inputs checked 4433, with a hold check 4433, without 0
+    four_state: PASS: every checked control output of both levels is known after reset
+    Gray bus edasich_cdr slow: all passed
+    Gray bus edasich_cdr fast: all passed
+    scan shift passed on 33 chains
+    floorplan check: all passed
+
+L11 and T15, ``signoff run`` of ``make signoff`` with the resize stage
+=======================================================================
+
+::
+
+    SIGNOFF PASS cdr_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 192 s
+    PASS  electrical   13 of 13 items passed, 194 s
+    PASS  slack        39 of 39 items passed, 198 s
+    PASS  corners      11 of 11 items passed, 200 s
+    PASS  equiv        6 of 6 items passed, 361 s
+    PASS  crossings    10 of 10 items passed, 469 s
+    PASS  grid         7 of 7 items passed, 595 s
+    PASS  routing      6 of 6 items passed, 839 s
+    PASS  lvs          7 of 7 items passed, 911 s
+    PASS  bench        24 of 24 items passed, 1084 s
+    PASS  exceptions   3 of 3 items passed, 1332 s
+    PASS  clocks       16 of 16 items passed, 1332 s
+    PASS  constrained  19 of 19 items passed, 1333 s
+    PASS  sdc          31 of 31 items passed, 1337 s
+    PASS  power        12 of 12 items passed, 1499 s
+    PASS  ir           2 of 2 items passed, 1743 s
+    PASS  gatesim      24 of 24 items passed, 1745 s
+    PASS  macros       15 of 15 items passed, 2038 s
+    PASS  coverage     3 of 3 items passed, 2171 s
+    PASS  rtl          6 of 6 items passed, 2265 s
+    PASS  mutants      2 of 2 items passed, 3350 s
+    PASS  drc          3 of 3 items passed, 3887 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS edasich_cdr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run --release`` at commit b43f8ed, the last line of each level:
+
+::
+
+    SIGNOFF PASS cdr_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS edasich_cdr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+T15, own checks on the same layout
+==================================
+
+::
+
+    PASS  core_clk   all          insertion 74.2 ps (at most 120), skew 3.6 ps (at most 100), 85 sinks
+    PASS  core_clk   all          insertion 44.8 ps (at most 120), skew 3.8 ps (at most 100), 85 sinks
+    PASS  setup WNS 8.7 ps, TNS 0.0 ps
+    PASS  hold  WNS 21.5 ps, TNS 0.0 ps
+    INFO  setup WNS 49.8 ps, TNS 0.0 ps
+    PASS  hold  WNS 4.9 ps, TNS 0.0 ps
+    PASS  core_clk   all          insertion 420.3 ps (at most 590), skew 93.4 ps (at most 100), 4333 sinks
+    PASS  core_clk   all          insertion 266.3 ps (at most 590), skew 68.2 ps (at most 100), 4333 sinks
     PASS  slvt-share   0.6% of 30363 cells (at most 32%)
     PASS  channels     8 partitions, widest channel 2.97 um (at most 12)
     scan inputs checked 4433, with a hold check 4433, without 0
