@@ -609,7 +609,7 @@ the pattern in which the clock ECO's route stalled on T13. It was stopped, and t
 whole design again as the ECO stage does. The stage first ran after the threshold swaps; it was
 moved ahead of them before its route had finished.
 
-L11 and T15 are one ``make -k -j2 signoff`` at commit 0170bd0 in this session's checkout, with the
+L11 and T15 are one ``make -k -j2 signoff`` in a checkout of commit 0170bd0, with the
 cached ``build/`` of L10 and T14: every stage input up to T14's ECO stage was unchanged by content,
 so the lane's stages and the top's up to the ECO stage were kept, and the resize stage and those
 after it ran. ``tb/pending`` lost its two rows at commit b43f8ed, before the top's sign-off run
