@@ -103,7 +103,7 @@ Open:
   clock pins, and the resize stage judges register clock pins only.
 - Run T15 is not a build from an empty `build/`: it reused L10's and T14's stages by content (L10
   and T14 were one such build, at commit 7aa297b).
-- CI took 24.7 minutes (1,480 s) on its run of commit c2cf22b, over the 20-minute aim (see
+- CI takes 22.0 minutes in a clean clone on an idle machine, over the 20-minute aim (see
   Building and testing).
 
 ## Building and testing
@@ -115,10 +115,10 @@ The test command, which CI runs, is
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state run, the directed marker-flag and histogram-clear benches, each with its failing
 case, the flow through placement of both levels (the top against views of the placed partition),
-`signoff run --early` on each placed level and the floorplan check with its failing case. CI's own
-run of commit c2cf22b took 24.7 minutes (1,480 s). In a clean clone of commit fea460c the same
-steps took 59.9 minutes at the lowest priority beside a routing run (load average about 26 on 15
-cores), and 22.6 minutes at commit ca0254c beside a lighter load.
+`signoff run --early` on each placed level and the floorplan check with its failing case. In a
+clean clone of commit 5e485a3, with an empty HOME on an otherwise idle machine of 15 cores,
+`.ci/run` passed in 22.0 minutes (1,320 s); CI's own run of commit c2cf22b took 24.7 minutes
+(1,480 s).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
