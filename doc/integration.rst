@@ -67,16 +67,28 @@ from the block's clock pin to its registers (own clock-tree check, run T15, extr
 
 .. table:: Clock insertion of the block (T15)
 
-   ===============  ================  ==========================  ==========================
-   clock            sinks             slow, min and max (ps)      fast, min and max (ps)
-   ===============  ================  ==========================  ==========================
-   ``core_clk``     4,333             326.9, 420.3                198.1, 266.3
-   ``hclk``         1,064             396.4, 494.6                249.0, 320.5
-   ``laneN_clk``    3,212 each        223.2, 258.9                131.0, 149.4
-   ===============  ================  ==========================  ==========================
+   ===========================  ================  ==========================  ==========================
+   clock                        sinks             slow, min and max (ps)      fast, min and max (ps)
+   ===========================  ================  ==========================  ==========================
+   ``core_clk``, every sink     4,333             326.9, 420.3                198.1, 266.3
+   ``core_clk`` in ``u_lane0``  85                351.3, 354.9                213.6, 217.4
+   ``core_clk`` in ``u_lane1``  85                371.8, 375.4                228.8, 232.6
+   ``core_clk`` in ``u_lane2``  85                388.3, 391.9                227.4, 231.2
+   ``core_clk`` in ``u_lane3``  85                383.9, 387.5                229.0, 232.8
+   ``core_clk`` in ``u_lane4``  85                359.6, 363.2                216.4, 220.2
+   ``core_clk`` in ``u_lane5``  85                367.7, 371.3                220.4, 224.2
+   ``core_clk`` in ``u_lane6``  85                369.2, 372.8                229.4, 233.2
+   ``core_clk`` in ``u_lane7``  85                371.0, 374.6                228.4, 232.2
+   ``hclk``                     1,064             396.4, 494.6                249.0, 320.5
+   ``lane2_clk``                3,212             223.3, 258.9                131.1, 149.4
+   every other ``laneN_clk``    3,212 each        223.2, 258.7                131.0, 149.4
+   ===========================  ================  ==========================  ==========================
 
 The ``core_clk`` figures cover every sink of the clock at the top: the top's registers, the 24 SRAM
 clock pins and every register inside the eight partitions. A ``laneN_clk`` reaches only partition N.
+The skew of each clock in each partition instance, and the top's registers and SRAM clock pins on
+their own, are in the run record Clock insertion and Gray buses by instance
+(``runs/instance_tables.rst``).
 
 Resets
 ======

@@ -22,6 +22,7 @@ report_inputs = CORNER=$(1) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) 
 .PHONY: reports flat_timing clock_tree gray_bus figures figures_lane figures_top
 .PHONY: estimated_inputs estimated_inputs_lane estimated_inputs_top
 .PHONY: reports_fail flat_timing_fails clock_tree_fails gray_bus_fails figures_fails
+.PHONY: instance_tables instance_tables_fails
 
 reports: flat_timing clock_tree gray_bus figures
 
@@ -54,6 +55,12 @@ gray_bus_flat_%:
 	mkdir -p $(REPORT_DIR)
 	LEVEL=edasich_cdr $(call report_inputs,$*) REPORTS=$(REPORT_DIR) $(REPORT_STA) checks/gray_bus.tcl | tee $(REPORT_DIR)/gray_bus_edasich_cdr_$*.log
 
+# Clock and Gray bus tables by partition instance, from the logs above
+# The logs are no prerequisites, so that the record never starts a timing run; a missing log
+# fails the generator instead.
+instance_tables:
+	python3 checks/instance_tables.py --reports $(REPORT_DIR) --output runs/instance_tables.rst
+
 # SLVT share of both levels, the lane's utilization and the top's channels
 figures: figures_lane figures_top
 
@@ -85,7 +92,7 @@ estimated_inputs_top:
 # Each check must fail on a bad input, on its own figure
 REPORT_FAILS := build/reports/fails
 
-reports_fail: flat_timing_fails clock_tree_fails gray_bus_fails figures_fails
+reports_fail: flat_timing_fails clock_tree_fails gray_bus_fails figures_fails instance_tables_fails
 
 # The top with core_clk's setup uncertainty 200 ps too large, and a front end that takes 520 ps
 # of the phase code's cycle instead of 360
@@ -119,3 +126,16 @@ figures_fails:
 	! LEVEL=cdr_lane SETTINGS=$(REPORT_FAILS)/settings_cdr_lane.tcl INPUT=$(LANE_DB) REPORTS=$(REPORT_FAILS) \
 		$(REPORT_OPENROAD) checks/figures.tcl > $(REPORT_FAILS)/figures.log
 	grep '^FAIL  utilization' $(REPORT_FAILS)/figures.log
+
+# The top's fast clock log without partition 5's core_clk row
+REPORT_BAD := build/reports_bad
+
+instance_tables_fails:
+	mkdir -p $(REPORT_BAD)
+	rm -f $(REPORT_BAD)/*.log $(REPORT_BAD)/instance_tables.rst
+	cp $(REPORT_DIR)/clock_tree_*.log $(REPORT_DIR)/gray_bus_*.log $(REPORT_BAD)
+	sed -i '/^core_clk  *u_lane5 /d' $(REPORT_BAD)/clock_tree_edasich_cdr_fast.log
+	! python3 checks/instance_tables.py --reports $(REPORT_BAD) --output $(REPORT_BAD)/instance_tables.rst \
+		> $(REPORT_BAD)/instance_tables.log
+	grep '^FAIL  .*clock_tree_edasich_cdr_fast.log: no core_clk row for u_lane5' $(REPORT_BAD)/instance_tables.log
+	test ! -e $(REPORT_BAD)/instance_tables.rst

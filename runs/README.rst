@@ -80,8 +80,10 @@ b43f8ed (release 1.0).
 
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
-L11 and T8 to T15) and ``excerpts.rst`` (sign-off and own-check output of L8, T9, T11, T13, L10,
-T14, L11 and T15).
+L11 and T8 to T15), ``excerpts.rst`` (sign-off and own-check output of L8, T9, T11, T13, L10,
+T14, L11 and T15) and ``instance_tables.rst`` (clock insertion and skew and the Gray buses of each
+partition instance of T15 at both corners, written by ``make instance_tables`` from the own
+checks' logs).
 
 Outline at RTL freeze
 =====================

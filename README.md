@@ -35,8 +35,9 @@ typical corner. In T15 it resized four clock leaf drivers and two buffers
 Sign-off figures are from `signoff run` (slow corner SS 0.63 V 100 C, fast FF, extracted
 parasitics, 5% OCV); "own" marks the project's scripts in `checks/`, run on the same layouts.
 Records are in `runs/` (`runs/clock_trees.rst`, `runs/static_drop.rst`, `runs/mutants.rst`,
-excerpts in `runs/excerpts.rst`). Figures that rest on the typical-only SRAM views or on the
-partition's abstract are estimates.
+excerpts in `runs/excerpts.rst`). The release record of each partition instance's clock insertion
+and skew and its Gray buses at both corners is `runs/instance_tables.rst`. Figures that rest on
+the typical-only SRAM views or on the partition's abstract are estimates.
 
 | target | limit | lane partition (L11) | top (T15) | source |
 |---|---|---|---|---|
@@ -47,9 +48,9 @@ partition's abstract are estimates.
 | hold slack, every mode and corner | 0 or more | +5.3 ps (FF) | +9.8 ps (FF) | sign-off `slack` |
 | core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 420.3 ps (slow), 266.3 ps (fast), over all 4,333 sinks | own `clock_tree` |
 | core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 93.4 ps (slow), 68.2 ps (fast) | own `clock_tree` |
-| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 256 ps, 36 ps | 259 ps, 36 ps in each instance | own `clock_tree`, slow |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 255.9 ps, 35.5 ps (slow); 146.6 ps, 18.4 ps (fast) | 258.9 ps, 35.6 ps (slow); 149.4 ps, 18.4 ps (fast), worst of the eight instances | own `clock_tree` |
 | clock-pin slew at TT | 60 ps or less | met | 57.3 ps worst | sign-off `clocks` |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 109 ps, 13 ps (slow); 56 ps, 7 ps (fast) | 108.7 ps, 12.5 ps (slow) in each instance | own `gray_bus` |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast) | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast), in each instance | own `gray_bus` |
 | phase code from `laneN_clk` at its pin | 360 ps external | | +34.1 ps of slack or more in every partition (slow) | own `flat_timing` |
 | flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | setup +8.7 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF) | own `flat_timing` |
 | static IR drop | 0.8% lane, 2.2% top | 0.40% | 1.54% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
