@@ -67,3 +67,34 @@ $(ECO1)/6_final.odb: $(ECO1)/2_eco_route.odb $(call sum,flow/final.tcl flow/repo
 
 $(ECO1)/%: export GDS_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(abspath $(LANE)/cdr_lane.lef)
 $(ECO1)/%: export GDS_BLOCKS := $(abspath $(LANE)/6_final.gds)
+
+# Release 1.1: the ECO from release 1.0's database, its sign-off and the own checks on its layout
+# From a clean checkout this builds release 1.0 and signs off its partition first, since the
+# levels check reads the partition's report.
+.PHONY: eco1 signoff_eco1 eco1_checks eco1_reports eco1_scan eco1_four_state eco1_floorplan
+ECO1_REPORTS := build/reports_eco1
+ECO1_SCAN := build/scan_eco1
+
+eco1:
+	status=0; $(MAKE) signoff_eco1 || status=1; $(MAKE) eco1_checks || status=1; exit $$status
+
+signoff_eco1: $(ECO1)/6_final.gds signoff/edasich_cdr_bumps.toml
+	test -f build/signoff/cdr_lane/report.json || $(MAKE) signoff_lane
+	signoff run signoff/edasich_cdr_eco1.toml --out build/signoff/edasich_cdr_eco1 -j 8 --record
+
+eco1_checks:
+	status=0; for check in eco1_reports eco1_scan eco1_four_state eco1_floorplan eco1_bench eco1_bench_frozen_fails; do \
+		$(MAKE) $$check || status=1; done; exit $$status
+
+eco1_reports:
+	$(MAKE) reports REPORT_DIR=$(ECO1_REPORTS) TOP_NETLIST=$(ECO1)/6_final.v TOP_SPEF=$(ECO1)/6_final_slow.spef \
+		TOP_DB=$(ECO1)/6_final.odb
+
+eco1_scan:
+	$(MAKE) scan_shift_top shift_hold_top SCAN=$(ECO1_SCAN) SCAN_TOP_DB=$(ECO1)/6_final.odb
+
+eco1_four_state: $(ECO1)/design.json
+	checks/four_state.sh --rtl $(ECO1_SRC)/rtl --out build/function/four_state_eco1
+
+eco1_floorplan: $(ECO1)/6_final.odb
+	DESIGN=edasich_cdr SETTINGS=flow/settings_edasich_cdr.tcl INPUT=$< $(OPENROAD) flow/check_floorplan.tcl

@@ -17,6 +17,8 @@ gds = "build/eco1/6_final.gds"
 [frozen]
 start = "build/edasich_cdr/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_23916_", "_23917_", "_23918_", "_23920_", "_23960_", "_23961_", "_24906_", "_24907_", "_24908_", "_24909_", "_24910_", "_24911_", "_24912_", "_24913_", "_24914_", "_24915_", "_24924_", "_24926_", "_24927_"]
+reason = "the gates of the six changed registers' old next-state logic that drive nothing once the new cones are in (build/eco1/eco_logic.txt lists them); the ECO stage removes them"
 
 # The ECO's own targets
 # cells_moved: every cell of release 1.0 keeps its place; the stage locks them around legalization.
