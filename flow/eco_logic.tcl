@@ -204,9 +204,9 @@ foreach inst $new_insts {
         lassign $item name pin net
         if {[lsearch -exact [dict get $cell_pins $inst] $net] >= 0} {
             lassign [center [[find_inst $name] findITerm $pin]] x y
-            incr sum_x [expr {4 * $x}]
-            incr sum_y [expr {4 * $y}]
-            incr count 4
+            incr sum_x $x
+            incr sum_y $y
+            incr count
         }
     }
     dict set points $inst [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {}}]
@@ -323,39 +323,21 @@ foreach net [$block getNets] {
 }
 
 # Fill gives way
-# Fill and decap cells under the new cells' places are taken out, the new cells are legalized with
-# every start cell locked, and each fill cell that no new cell overlaps goes back under its own
-# name. filler_placement then fills what is left.
-set fill_box $::env(ECO_FILL_MARGIN)
-set x_min 1e12
-set y_min 1e12
-set x_max -1e12
-set y_max -1e12
-dict for {inst point} $points {
-    lassign $point x y
-    set x_min [expr {min($x_min, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_max [expr {max($y_max, $y)}]
-}
-set margin [expr {int($fill_box * [$block getDbUnitsPerMicron])}]
-set start_cells [lsearch -all -inline -not -glob [$block getInsts] __none__]
-set start_cells [lmap inst $start_cells {expr {[string match $prefix* [$inst getName]] ? [continue] : $inst}}]
+# Every fill and decap cell is taken out, the new cells are legalized with every start cell locked,
+# and each fill cell that no new cell overlaps goes back under its own name. The FILL phase then
+# fills what is left.
+set start_cells [lmap inst [$block getInsts] {expr {[string match $prefix* [$inst getName]] ? [continue] : $inst}}]
 set fills {}
 set kept {}
 foreach inst $start_cells {
     set name [[$inst getMaster] getName]
     if {![string match FILLER* $name] && ![string match DECAP* $name]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $x_min - $margin || [$box xMin] > $x_max + $margin ||
-        [$box yMax] < $y_min - $margin || [$box yMin] > $y_max + $margin} continue
     lappend fills [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]]
     dict set kept $inst 0
 }
 foreach fill $fills {
     odb::dbInst_destroy [$block findInst [lindex $fill 0]]
 }
-puts "eco_logic: [llength $fills] fill cells taken out between ($x_min $y_min) and ($x_max $y_max), margin $fill_box um"
 set start_cells [lmap inst $start_cells {expr {[dict exists $kept $inst] ? [continue] : $inst}}]
 foreach inst $start_cells {
     $inst setPlacementStatus LOCKED
@@ -364,6 +346,69 @@ foreach inst $new_insts {
     lassign [dict get $points $inst] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# Repair of the changed nets only
+# A cone input may now run from a small driver at the ports to the slave, so repair_design buffers
+# the changed nets, with every other net and every start cell held by dont_touch, and the buffers
+# are legalized like the cone. The margins cover the routed detours that the placement's estimate
+# misses: without them, a 16-pin net that two cone inputs joined read 392 ps at SS once routed,
+# against a limit of 320 ps.
+set clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set changed_net [dict exists $lost [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+            set changed_net 1
+            break
+        }
+    }
+    if {!$changed_net} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+# A start cell that loads a changed net stays free, since a buffer may go in ahead of it; one that
+# the repair resized anyway gets its own master back.
+set loads_of_changed {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set loads_of_changed [$iterm getInst] 1
+        }
+    }
+}
+set masters {}
+foreach inst $start_cells {
+    dict set masters $inst [$inst getMaster]
+    if {![dict exists $loads_of_changed $inst]} {
+        $inst setDoNotTouch 1
+    }
+}
+repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $start_cells {
+    $inst setDoNotTouch 0
+    if {[$inst getMaster] ne [dict get $masters $inst]} {
+        puts "eco_logic: [$inst getName] keeps [[dict get $masters $inst] getName], not [[$inst getMaster] getName]"
+        $inst swapMaster [dict get $masters $inst]
+    }
+}
+set new_insts [lmap inst [$block getInsts] {expr {[dict exists $start_places [$inst getName]] ? [continue] : $inst}}]
+foreach inst $new_insts {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 detailed_placement
 foreach inst $new_insts {

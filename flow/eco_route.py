@@ -1,4 +1,5 @@
 # Held wires of flow/eco_route.tcl: scratch copy, splice and check
+import re
 import sys
 from collections import defaultdict
 
@@ -356,8 +357,33 @@ def check(input_path, output_path, nets_path):
     print("every other net's wiring, the special nets, cells, rows, blockages and rules are unchanged")
 
 
-commands = {"hold": hold, "splice": splice, "check": check}
-usage = {"hold": "INPUT NETS SCRATCH", "splice": "INPUT ROUTED NETS OUTPUT", "check": "INPUT OUTPUT NETS"}
+def release(input_path, drc_path, nets_path, output_path, released_path):
+    """The held signal nets that the router's last markers name, their wires taken out of INPUT."""
+    db, block = read(input_path)
+    names = set(net_names(nets_path))
+    with open(drc_path) as file:
+        sources = re.findall(r"net:(\S+)", file.read())
+    released = []
+    for name in sources:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"{name}: named by the router but not in {input_path}")
+        if name in names or name in released or net.isSpecial() or net.getSigType() != "SIGNAL":
+            continue
+        released.append(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    if not released:
+        sys.exit("no held signal net among the markers' sources")
+    with open(released_path, "w") as file:
+        file.write("".join(f"{name}\n" for name in released))
+    print(f"released: {' '.join(released)}")
+    odb.write_db(db, output_path)
+
+
+commands = {"hold": hold, "splice": splice, "check": check, "release": release}
+usage = {"hold": "INPUT NETS SCRATCH", "splice": "INPUT ROUTED NETS OUTPUT", "check": "INPUT OUTPUT NETS",
+         "release": "INPUT DRC NETS OUTPUT RELEASED"}
 if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != len(usage[sys.argv[1]].split()):
     sys.exit("usage: openroad -python -exit eco_route.py " + " | ".join(f"{name} {args}" for name, args in usage.items()))
 commands[sys.argv[1]](*sys.argv[2:])

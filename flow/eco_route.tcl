@@ -11,7 +11,8 @@
 source $::env(FLOW_DIR)/settings_$::env(DESIGN).tcl
 set_thread_count $::env(THREADS)
 set held_wires [file join $::env(FLOW_DIR) eco_route.py]
-set stem [file rootname $::env(OUTPUT)]
+set round [expr {[info exists ::env(ROUTE_ROUND)] ? $::env(ROUTE_ROUND) : 1}]
+set stem [file rootname $::env(OUTPUT)]_$round
 set scratch ${stem}_scratch.odb
 set routed ${stem}_routed.odb
 set drc ${stem}_drc.rpt
@@ -24,7 +25,11 @@ read_db $scratch
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -verbose
 file delete -force $drc
-tee -file ${stem}_route.log [list detailed_route -output_drc $drc -verbose 1]
+# Every round but the last stops early: a marker that stays after it is most often a held
+# neighbour in the way of a new wire, which the next round releases.
+set last_round [expr {$round >= $::env(ROUTE_ROUNDS)}]
+set iterations [expr {$last_round ? {} : [list -droute_end_iter $::env(ROUTE_ROUND_ITERATIONS)]}]
+tee -file ${stem}_route.log [list detailed_route -output_drc $drc -verbose 1 {*}$iterations]
 write_db $routed
 
 # Violations by iteration, from the router's log
@@ -47,6 +52,18 @@ set left [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts $summary "left $left"
 close $summary
+# Next round with the neighbours that the markers name released
+if {$left > 0 && !$last_round} {
+    set input ${stem}_released.odb
+    set nets ${stem}_nets.txt
+    exec openroad -python -exit -no_splash $held_wires release $::env(INPUT) $drc $::env(NETS) $input \
+        ${stem}_released.txt >@ stdout 2>@ stderr
+    exec cat $::env(NETS) ${stem}_released.txt > $nets
+    set next [expr {$round + 1}]
+    exec env INPUT=$input NETS=$nets ROUTE_ROUND=$next openroad -exit -no_splash -no_init -threads $::env(THREADS) \
+        -log [file rootname $::env(OUTPUT)]_$next.log $::env(FLOW_DIR)/eco_route.tcl >@ stdout 2>@ stderr
+    exit
+}
 if {$left > 0} {
     error "the route of the changed nets left $left violations: $drc"
 }

@@ -37,6 +37,16 @@ $(ECO1)/1_synth.v: $(ECO1)/design.json $(call sum,$(SYNTH_SCRIPTS))
 	ABC_PERIOD=888 OUTPUT=$@.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 	mv $@.new $@
 
+# Release 1.0's results that the ECO reads, followed by content
+# The ECO's stages name none of release 1.0's files as a prerequisite: 'make eco1' brings release 1.0
+# up to date in a make of its own first, and a change in it reaches the ECO through this sum.
+ECO1_START := $(TOP)/6_final.odb $(TOP)/1_synth.v $(LANE)/cdr_lane_slow.lib $(LANE)/6_final.gds $(LANE)/cdr_lane.lef
+
+$(ECO1)/release.sum: FORCE
+	mkdir -p $(@D)
+	md5sum $(ECO1_START) > $@.new
+	$(call KEEP_IF_SAME,$@)
+
 # The changed registers and their cones
 # Both netlists are cut at every register, macro and port, and Yosys proves each cut point equal
 # or not; cone nets that an old net matches are proved the same way and reused.
@@ -45,21 +55,21 @@ ECO1_LIBERTY := $(foreach vt,LVT RVT,$(foreach group,AO_211120 INVBUF_220122 OA_
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(LANE)/cdr_lane_slow.lib
 
-$(ECO1)/cone.txt: $(ECO1)/1_synth.v $(TOP)/1_synth.v $(call sum,flow/eco_cone.py)
+$(ECO1)/cone.txt: $(ECO1)/1_synth.v $(ECO1)/release.sum $(call sum,flow/eco_cone.py)
 	python3 flow/eco_cone.py --old $(TOP)/1_synth.v --new $< --liberty $(ECO1_LIBERTY) \
 		--work $(ECO1)/cone --output $(ECO1)/cone.json > $(ECO1)/cone.log
 	cat $(ECO1)/cone.log
 
 # The cones in the routed release, the old cones swept, the new cells in free sites
-$(ECO1)/1_eco_logic.odb: $(TOP)/6_final.odb $(ECO1)/cone.txt $(call sum,flow/eco_logic.tcl) $(TOP_DEPS)
-	CORNERS="slow fast" ECO_PREFIX=eco1_ ECO_FILL_MARGIN=10 CONE=$(ECO1)/cone.txt ECO_LOG=$(ECO1)/eco_logic.txt \
-		ECO_NETS=$(ECO1)/eco_nets.txt PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_logic.tcl
+$(ECO1)/1_eco_logic.odb: $(ECO1)/cone.txt $(ECO1)/release.sum $(call sum,flow/eco_logic.tcl) $(TOP_DEPS)
+	CORNERS="slow fast" ECO_PREFIX=eco1_ ECO_REPAIR_MARGIN=30 CONE=$(ECO1)/cone.txt ECO_LOG=$(ECO1)/eco_logic.txt \
+		ECO_NETS=$(ECO1)/eco_nets.txt PHASE=APPLY INPUT=$(TOP)/6_final.odb OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_logic.tcl
 	ECO_PREFIX=eco1_ PHASE=FILL INPUT=$@ OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_fill.log) flow/eco_logic.tcl
 
 # Only the changed nets are routed again; every other wire stays as release 1.0 has it
-$(ECO1)/2_eco_route.odb: $(ECO1)/1_eco_logic.odb $(call sum,flow/eco_route.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
-	NETS=$(ECO1)/eco_nets.txt INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
-		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco_route.tcl
+$(ECO1)/2_eco_route.odb: $(ECO1)/1_eco_logic.odb $(call sum,flow/eco_route.tcl flow/eco_route.py) $(subst %,edasich_cdr,$(ROUTE_DEPS))
+	ROUTE_ROUNDS=4 ROUTE_ROUND_ITERATIONS=16 NETS=$(ECO1)/eco_nets.txt INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) \
+		openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco_route.tcl
 
 # Release 1.0's final stage: its fill finds no free site, and it writes the views and the extraction
 $(ECO1)/6_final.odb: $(ECO1)/2_eco_route.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
@@ -76,10 +86,11 @@ ECO1_REPORTS := build/reports_eco1
 ECO1_SCAN := build/scan_eco1
 
 eco1:
+	$(MAKE) $(TOP)/6_final.gds $(LANE)/6_final.gds views
+	test -f build/signoff/cdr_lane/report.json || $(MAKE) signoff_lane
 	status=0; $(MAKE) signoff_eco1 || status=1; $(MAKE) eco1_checks || status=1; exit $$status
 
-signoff_eco1: $(ECO1)/6_final.gds signoff/edasich_cdr_bumps.toml
-	test -f build/signoff/cdr_lane/report.json || $(MAKE) signoff_lane
+signoff_eco1: $(ECO1)/6_final.gds
 	signoff run signoff/edasich_cdr_eco1.toml --out build/signoff/edasich_cdr_eco1 -j 8 --record
 
 eco1_checks:
