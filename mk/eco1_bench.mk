@@ -7,12 +7,14 @@ ECO1_BENCH_RUNS := test=hreset,bus_error test=workload
 ECO1_BENCH_LINES := 'ERROR|^hreset|^bus_error|^workload|^BENCH'
 
 # Patched bench on the RTL files $(1) and the cell and SRAM models $(2), built in $(3)
-# The compiler flags are those of the sign-off's own bench build.
+# Built without optimization: Verilator makes the bench's test sequence one C++ function of some
+# 60,000 lines, which the compiler takes four minutes or more to optimize, while the two runs
+# unoptimized take about 75 seconds together.
 define eco1_bench_build
 	mkdir -p $(3)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module edasich_cdr_tb \
 		-Wno-fatal -Wno-lint -Wno-style --output-groups 4 --output-split-cfuncs 1000 \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Mdir $(3)/simulation -o bench \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Mdir $(3)/simulation -o bench \
 		$(2) $(1) $(ECO1_SRC)/tb/edasich_cdr_tb.sv \
 		> $(3)/verilator.log 2>&1 || { tail -n 20 $(3)/verilator.log; exit 1; }
 endef
