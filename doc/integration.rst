@@ -7,6 +7,22 @@ test the block. The ports, registers and their timing budgets are in the interfa
 (edasich-cdr interface), and the plan behind them in the specification. Figures name the run that
 made them (see ``runs/``).
 
+Releases
+========
+
+Release 1.0 (commit b43f8ed) is the block as first signed off, and ``make signoff`` still builds it
+exactly. Release 1.1 changes the AHB slave's answer in two cases: a transfer to an address that maps
+to nothing and a write to a read-only top register get the two-cycle ERROR, where release 1.0 answers
+OKAY (interface document, section "Changes from release 1.0"). Software that sweeps the block's
+address window must allow for the ERROR response on release 1.1.
+
+Release 1.1 is a functional ECO on release 1.0's routed top (``make eco1``, run record
+``runs/eco1.rst``). The new next-state logic of six ``ahb_slave`` registers sits in free sites beside
+the slave, and only the nets whose pins changed were routed again. The partitions, their views, the
+ports and pins, the power grid, the SRAMs, the clock trees and the scan chains are release 1.0's, so
+a floorplan, supply and scan setup made for release 1.0 serve release 1.1 unchanged. The top's GDS,
+netlist and SPEF differ and come from ``build/eco1``.
+
 Hand-off views
 ==============
 

@@ -165,8 +165,10 @@ AHB-Lite slave
 
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are high at an edge (NONSEQ or
 SEQ). IDLE and BUSY get OKAY with no action. Only word transfers (``hsize`` = 2) are served. Any other
-size, at any address, and a write to a histogram address get a two-cycle ERROR (``hreadyout`` low with
-``hresp`` high, then both high) and have no effect. ``haddr[1:0]`` and ``haddr[31:16]`` are ignored.
+size at any address, a write to a histogram address, an address that maps to nothing and a write to a
+read-only top register get a two-cycle ERROR (``hreadyout`` low with ``hresp`` high, then both high)
+and have no effect. ``haddr[1:0]`` and ``haddr[31:16]`` are ignored. This is release 1.1; release 1.0
+answers the last two cases OKAY (see Changes from release 1.0).
 The slave accepts a transfer in the first cycle after ``hresetn`` rises. It serves one transfer at a
 time, and a single wait counter limits every lane access and histogram read to ``BRIDGE_TIMEOUT``
 ``hclk`` cycles.
@@ -177,14 +179,15 @@ time, and a single wait counter limits every lane access and histogram read to `
    * - target
      - response
    * - top register
-     - OKAY with no wait state, a write takes effect at the end of the data phase
+     - OKAY with no wait state, and a write takes effect at the end of the data phase. A write to
+       ID, DESKEW_STATUS or LANE_STATUS gets ERROR.
    * - lane register
      - wait states until the lane answers (about six), then OKAY, or ERROR as listed below
    * - histogram bin (read)
      - wait states until the core side answers (about seven), then OKAY, or ERROR as listed below,
        also after ``BRIDGE_TIMEOUT`` cycles
    * - any other address
-     - OKAY, reads 0, a write is ignored
+     - ERROR, no effect
 
 Address map
 -----------
@@ -200,14 +203,15 @@ Address map
      - lane N register word w, through ``lane_bridge`` N
    * - ``0x8000 + 0x400*N + 4*b``, b = 0 to 255
      - lane N histogram bin b, read only
-   * - others
-     - read 0, writes ignored, OKAY
+   * - ``0x0018`` to ``0x0FFC``, ``0x1800`` to ``0x7FFC``, ``0xA000`` to ``0xFFFC``
+     - nothing, ERROR
 
 Top registers
 -------------
 
-Unlisted bits read 0 and ignore writes. A write to a read-only top register is ignored and answered
-OKAY.
+Unlisted bits read 0 and ignore writes. A write to a read-only top register (ID, DESKEW_STATUS,
+LANE_STATUS) gets ERROR and has no effect. A write to a register with an RW or W1 field is served as
+usual, whatever its read-only fields.
 
 .. list-table::
    :header-rows: 1
@@ -797,9 +801,38 @@ Resets, stopped clocks and timeouts
        DESKEW_STATUS reads 0 until the block aligns again.
    * - first cycle after ``hresetn`` rises
      - The transfer is accepted. A top register answers OKAY with no wait state and reads its reset
-       value. A lane access or histogram read waits until its bridge's pending state clears (a few
+       value, and an address that maps to nothing or a write to a read-only register gets ERROR. A
+       lane access or histogram read waits until its bridge's pending state clears (a few
        cycles) and is then served. With that lane's clock stopped it times out instead.
    * - first edge after ``laneN_rst_n`` or ``core_rst_n`` rises
      - The domain leaves reset two clock edges after the pin, and its ports carry reset values until
        then (``phase_code`` 0, ``rx_valid`` 0, ``fec_valid`` 0). ``fec_data`` has no reset and is
        unknown until the first word arrives.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the AHB slave's answer in two cases, and everything else in this document
+holds for both releases. Release 1.0 is still built by ``make signoff``, and release 1.1 by ``make
+eco1``, as a functional ECO on release 1.0's routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - transfer
+     - release 1.0
+     - release 1.1
+   * - read of ``0x0018`` to ``0x0FFC``, ``0x1800`` to ``0x7FFC`` or ``0xA000`` to ``0xFFFC``
+     - OKAY, reads 0
+     - ERROR, no effect
+   * - write to those addresses
+     - OKAY, ignored
+     - ERROR, no effect
+   * - write to ID, DESKEW_STATUS or LANE_STATUS
+     - OKAY, ignored
+     - ERROR, no effect
+
+Software that probes for the block or sweeps its address space should expect the ERROR response on
+release 1.1. Ports, timing budgets, wait states, the lane and histogram windows and every reset case
+are the same.

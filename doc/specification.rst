@@ -512,6 +512,19 @@ also ends with ERROR, and the bridge answers later histogram reads of that row w
 until the core side has answered the old request. ``hrdata`` is 0 outside the last cycle of a read
 data phase.
 
+A transfer to an address that maps to nothing (``0x0018`` to ``0x0FFC``, ``0x1800`` to ``0x7FFC`` and
+``0xA000`` to ``0xFFFC``) and a write to a read-only top register (ID, DESKEW_STATUS, LANE_STATUS)
+get the two-cycle ERROR from the slave itself and have no effect, like a transfer of the wrong size.
+The address-phase decode in ``ahb_slave`` sends them to its error state, so no register or bridge
+sees them.
+
+Release 1.0 differs from this in those two cases only: it answers OKAY, reads 0 and ignores the
+write, as the top registers' default decode does. Release 1.0 is still what ``make signoff`` builds.
+Release 1.1 (``make eco1``) is the same routed layout with the slave's new decode added as a
+functional ECO: the six ``ahb_slave`` registers whose next state changed (``state`` bits 0 and 3,
+``hreadyout``, ``hresp``, ``plain_read``, ``plain_write``) take new next-state logic, and nothing
+else in the block changes.
+
 Each row's ``hclk`` side of every crossing sits in its ``lane_bridge``, beside the row: the lane
 register handshake, the histogram read and clear handshakes, the freeze bit and the watch on
 ``lane_active``. The asynchronous wires stay short that way, and only synchronous ``hclk`` paths run

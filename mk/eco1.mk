@@ -33,9 +33,15 @@ $(ECO1)/%: export BLOCKS := cdr_lane
 $(ECO1)/%: export BLACKBOXES := cdr_lane
 
 # The patched RTL through release 1.0's synthesis script and settings
-$(ECO1)/1_synth.v: $(ECO1)/design.json $(call sum,$(SYNTH_SCRIPTS))
+# Synthesis follows the patched RTL's content, not the bench's, and a netlist that comes out the
+# same keeps its date, so that the ECO's stages stay as they are.
+$(ECO1)/rtl.sum: $(ECO1)/design.json
+	md5sum $(call rtl_of,$<) $(ECO1_SRC)/rtl/macro/*.v > $@.new
+	$(call KEEP_IF_SAME,$@)
+
+$(ECO1)/1_synth.v: $(ECO1)/rtl.sum $(call sum,$(SYNTH_SCRIPTS))
 	ABC_PERIOD=888 OUTPUT=$@.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
-	mv $@.new $@
+	$(call KEEP_IF_SAME,$@)
 
 # Release 1.0's results that the ECO reads, followed by content
 # The ECO's stages name none of release 1.0's files as a prerequisite: 'make eco1' brings release 1.0

@@ -21,10 +21,25 @@ except = ["_23916_", "_23917_", "_23918_", "_23920_", "_23960_", "_23961_", "_24
 reason = "the gates of the six changed registers' old next-state logic that drive nothing once the new cones are in (build/eco1/eco_logic.txt lists them); the ECO stage removes them"
 
 # The ECO's own targets
+# cells_added: the six registers' cones hold 35 cells once 32 proved nets of release 1.0 are reused,
+# and the repair of the changed nets buffers those that now run from the north edge to the slave
+# (19 buffers in seven nets in run E3). 60 covers both with a few cells to spare, far below a second
+# copy of the slave's decode.
+[[goal]]
+figure = "cells_added"
+max = 60
+
 # cells_moved: every cell of release 1.0 keeps its place; the stage locks them around legalization.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# nets_rerouted: the route takes the cone's and the repair's new nets, the nets that gained or lost
+# a pin and the held neighbours that its markers release (104 in run E3), and sign-off also counts
+# the nets of the 19 swept gates. 130 is that with a small margin, 0.4% of the top's 33,000 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 130
 
 [[mode]]
 name = "func"
