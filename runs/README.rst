@@ -44,6 +44,9 @@ with 12.
    T14    top        GDS, sign-off     177.6 x 544.3    +9.2      0         +18.5    0             0      4,009.6 cells, 65,848.8 macros
    L11    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
    T15    top        GDS, sign-off     177.6 x 544.3    +8.7      0         +9.8     0             0      4,010.0 cells, 65,848.8 macros
+   E1     top, ECO   GDS, sign-off     177.6 x 544.3    +8.5      0         +10.6    --            0      4,011.6 cells, 65,848.8 macros
+   E2     top, ECO   GDS               177.6 x 544.3    --        --        --       --            0      --
+   E3     top, ECO   GDS, sign-off     177.6 x 544.3    +8.5      0         +10.6    --            0      4,014.4 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -78,10 +81,20 @@ stage (``flow/eco_resize.tcl``) and the stages after it ran (``clock_trees.rst``
 exactly. Both sign-off runs passed, and ``signoff run --release`` passed at both levels at commit
 b43f8ed (release 1.0).
 
+E1 to E3 are release 1.1's functional ECO on T15's database (``eco1.rst``), each made by the ECO
+stages' commands at the Makefile's thread counts, with no global route of its own: the DRC column is
+the route's own markers, and sign-off's ``drc`` and ``lvs`` on E1 and E3. E1 had no repair of the
+changed nets and failed sign-off's ``electrical`` only (23 pins over the slew limit at SS). E2's
+repair had no margin, and an own slew check on its final layout found 12 pins over at SS, so it
+went no further. E3 is release 1.1; its ``signoff run --release`` started at commit 0b01873 and read
+the record of commit 111889e.
+
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
 L11 and T8 to T15), ``excerpts.rst`` (sign-off and own-check output of L8, T9, T11, T13, L10,
-T14, L11 and T15) and ``instance_tables.rst`` (clock insertion and skew and the Gray buses of each
+T14, L11 and T15), ``eco1.rst`` and ``eco1_bench.rst`` (release 1.1's ECO, with E3's release run,
+and its bench) and
+``instance_tables.rst`` (clock insertion and skew and the Gray buses of each
 partition instance of T15 at both corners, written by ``make instance_tables`` from the own
 checks' logs).
 

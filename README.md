@@ -25,6 +25,18 @@ and T14 (their inputs were unchanged), and the top's new resize stage and the st
 stage reads it. `signoff run --release` then passed at both levels at commit b43f8ed, which is
 **release 1.0**.
 
+**Release 1.1** adds one change to the AHB slave: an address that maps to nothing and a write to a
+read-only top register get the two-cycle ERROR, where release 1.0 answers OKAY (interface document,
+section "Changes from release 1.0"). It is a functional ECO on release 1.0's routed top, built by
+`make eco1` from `eco/`'s RTL and bench patches without touching `rtl/` or `tb/`, so `make signoff`
+still builds release 1.0. Six `ahb_slave` registers take new next-state logic: 35 cells copied from
+the patched netlist, 19 buffers from a repair of the changed nets only, 19 old gates swept, no
+release 1.0 cell moved or resized, and 104 nets routed again with every other net's wiring held
+(run E3, `runs/eco1.rst`). `signoff run signoff/edasich_cdr_eco1.toml --release` gave **SIGNOFF PASS**
+(31 passed, `[frozen]`, `equiv` and the ECO's goals among them) on E3 with the files of commit
+111889e, which is **release 1.1**. Its figures stand beside release 1.0's in the table below, and
+`runs/eco1.rst` compares them.
+
 T15 closes T14's two misses, both slews: a stage after the ECO stage (`flow/eco_resize.tcl`) finds
 on the extracted design every register clock pin over 54 ps at the typical corner and every pin
 within 10% of its slew limit at the slow or fast corner, gives each one's driver the smallest larger
@@ -39,29 +51,29 @@ excerpts in `runs/excerpts.rst`). The release record of each partition instance'
 and skew and its Gray buses at both corners is `runs/instance_tables.rst`. Figures that rest on
 the typical-only SRAM views or on the partition's abstract are estimates.
 
-| target | limit | lane partition (L11) | top (T15) | source |
-|---|---|---|---|---|
-| throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | top bench `+test=workload` |
-| loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | lane bench `+test=latency` |
-| setup slack, functional mode, every corner | 0 or more | +16.8 ps | +8.7 ps at SS | sign-off `slack` |
-| setup slack, shift mode, every corner | 0 or more | +16.8 ps | +50.8 ps at SS | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +5.3 ps (FF) | +9.8 ps (FF) | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 420.3 ps (slow), 266.3 ps (fast), over all 4,333 sinks | own `clock_tree` |
-| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 93.4 ps (slow), 68.2 ps (fast) | own `clock_tree` |
-| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 255.9 ps, 35.5 ps (slow); 146.6 ps, 18.4 ps (fast) | 258.9 ps, 35.6 ps (slow); 149.4 ps, 18.4 ps (fast), worst of the eight instances | own `clock_tree` |
-| clock-pin slew at TT | 60 ps or less | met | 57.3 ps worst | sign-off `clocks` |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast) | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast), in each instance | own `gray_bus` |
-| phase code from `laneN_clk` at its pin | 360 ps external | | +34.1 ps of slack or more in every partition (slow) | own `flat_timing` |
-| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | setup +8.7 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF) | own `flat_timing` |
-| static IR drop | 0.8% lane, 2.2% top | 0.40% | 1.54% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
-| partition utilization | 58% | 58.6% | | own `figures` |
-| top channels | 12 um or narrower | | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | 0.6% | own `figures` |
-| slew, capacitance, port buffers | no violation | met | met (worst slew 294.1 ps at SS against 320); every partition input within 60 ps | sign-off `electrical` |
-| DRC, LVS, routing | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| cells (planned, estimate) | about 27,000 and 16,400 | 26,809 | 16,381 of its own, 230,853 with the partitions | sign-off `size` |
-| cell area | | 4,336.5 um2 with taps | 4,010.0 um2, 65,848.8 um2 of macros | sign-off `placement` |
-| power at the workload | (reported) | 17.8 mW | 280.1 mW, each partition at the 17.8 mW of its own run (an estimate) | sign-off `power` |
+| target | limit | lane partition (L11) | top, release 1.0 (T15) | top, release 1.1 (E3) | source |
+|---|---|---|---|---|---|
+| throughput, sustained | 425 Gb/s or more | | 425.08 Gb/s | 425.08 Gb/s | top bench `+test=workload` |
+| loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | | | lane bench `+test=latency` |
+| setup slack, functional mode, every corner | 0 or more | +16.8 ps | +8.7 ps at SS | +8.5 ps at SS | sign-off `slack` |
+| setup slack, shift mode, every corner | 0 or more | +16.8 ps | +50.8 ps at SS | +49.6 ps at SS | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +5.3 ps (FF) | +9.8 ps (FF) | +10.6 ps (FF) | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 420.3 ps (slow), 266.3 ps (fast), over all 4,333 sinks | as T15 | own `clock_tree` |
+| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 93.4 ps (slow), 68.2 ps (fast) | as T15 | own `clock_tree` |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 255.9 ps, 35.5 ps (slow); 146.6 ps, 18.4 ps (fast) | 258.9 ps, 35.6 ps (slow); 149.4 ps, 18.4 ps (fast), worst of the eight instances | as T15 | own `clock_tree` |
+| clock-pin slew at TT | 60 ps or less | met | 57.3 ps worst | 57.3 ps worst | sign-off `clocks` |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast) | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast), in each instance | as T15 | own `gray_bus` |
+| phase code from `laneN_clk` at its pin | 360 ps external | | +34.1 ps of slack or more in every partition (slow) | as T15 | own `flat_timing` |
+| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | setup +8.7 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF) | setup +8.5 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF) | own `flat_timing` |
+| static IR drop | 0.8% lane, 2.2% top | 0.40% | 1.54% VDD, 1.84% VSS, at the deskew SRAMs | 1.54% VDD, 1.84% VSS | sign-off `ir` |
+| partition utilization | 58% | 58.6% | | | own `figures` |
+| top channels | 12 um or narrower | | 2.97 um | 2.97 um | own `figures` |
+| SLVT share of cells | 32% or less | 0.1% | 0.6% | 0.6% | own `figures` |
+| slew, capacitance, port buffers | no violation | met | met (worst slew 294.1 ps at SS against 320); every partition input within 60 ps | met (worst slew 288.7 ps at SS) | sign-off `electrical` |
+| DRC, LVS, routing | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
+| cells (planned, estimate) | about 27,000 and 16,400 | 26,809 | 16,381 of its own, 230,853 with the partitions | 16,413 of its own (patched netlist) | sign-off `size` |
+| cell area | | 4,336.5 um2 with taps | 4,010.0 um2, 65,848.8 um2 of macros | 4,014.4 um2 | sign-off `placement` |
+| power at the workload | (reported) | 17.8 mW | 280.1 mW, each partition at the 17.8 mW of its own run (an estimate) | 280.1 mW | sign-off `power` |
 
 ## What is closed and what is open
 
@@ -96,6 +108,26 @@ Closed at this commit:
   `marker_realign_fails`, `histogram_clear_fails`, `handoff_sdc_fails`, and the resize stage's
   clock-pin check with `eco_resize_check_fails`).
 
+Closed for release 1.1 (run E3, commit 0b01873 with the record of 111889e):
+- `signoff run --release` of `edasich_cdr-eco1` on E3 (SIGNOFF PASS, 31 passed): `[frozen]` keeps
+  ports, pins, pin order, outline, clock trees and placement (54 cells added, 19 swept gates
+  excepted, none moved or resized), `equiv` proves the ECO netlist against the patched RTL's
+  netlist and `rtl` against the patched RTL, and every limit of release 1.0 holds: setup +8.5 ps
+  (SS), hold +10.6 ps (FF), drop 1.54% and 1.84%, clock-pin slew 57.3 ps at TT, DRC, LVS and
+  routing clean. The ECO's goals hold: cells_added 54 (at most 60), cells_moved 0, nets_rerouted
+  123 (at most 130).
+- The ECO's own checks on E3's layout (`make eco1_reports eco1_scan eco1_four_state
+  eco1_floorplan`): flat setup +8.5 ps (SS), hold +21.5 ps (SS) and +4.9 ps (FF), the clock trees and
+  Gray buses of T15 to the tenth of a picosecond (the ECO touched no clock net), SLVT 0.6%, channels
+  2.97 um, the floorplan check, the scan shift of all 33 chains, shift-mode hold at all 4,433 scan
+  inputs and the four-state run on the patched RTL.
+- The bus-error test: `make eco1_bench` passes on the patched RTL and `make eco1_bench_frozen_fails`
+  shows it failing on release 1.0's (102 and 3 errors), and twelve hand mutants of the new decode
+  were all caught (`runs/eco1_bench.rst`). The top's bench, coverage (98.88% of lines, 98.51% of
+  branches) and mutants (28 of 30, and 20 of 20 in control logic) pass on the patched RTL.
+- The route of only the changed nets, with the cause of T15's stalled ECO route found and written
+  down (`runs/eco1.rst`): the clock nets' non-default-rule stubs read back from a routed database.
+
 Open:
 - `tb/pending` is empty.
 - Hold at the top is +9.8 ps at FF in T15, against +18.5 ps in T14: the worst path now starts on
@@ -104,8 +136,15 @@ Open:
   clock pins, and the resize stage judges register clock pins only.
 - Run T15 is not a build from an empty `build/`: it reused L10's and T14's stages by content (L10
   and T14 were one such build, at commit 7aa297b).
-- CI takes 22.0 minutes in a clean clone on an idle machine, over the 20-minute aim (see
-  Building and testing).
+- CI with release 1.1's bench, coverage and mutants added took 22.2 minutes in a clean clone of
+  commit 535d7bf with about 12 cores of other work on the machine, and 19.6 minutes in an earlier
+  ordering with about 7. It was not measured on an idle machine, so the 20-minute aim is not shown
+  to be met (see Building and testing).
+- `make eco1` was not run from an empty `build/`. E3 was made by the ECO stages' commands on release
+  1.0's cached build, and `make --trace build/eco1/6_final.gds` then found every ECO stage up to date.
+- Release 1.1's hand-off views are not written: `make handoff` writes release 1.0's. Release 1.1's
+  GDS, netlist and SPEF are `build/eco1/6_final.gds`, `6_final.v` and `6_final_slow.spef`, and its
+  ports, pins, abstract and partition views are release 1.0's.
 
 ## Building and testing
 
@@ -113,13 +152,18 @@ The test command, which CI runs, is
 
     make -k -j 3 --output-sync=target ci LANE_VIEWS=3_place
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels
+and for release 1.1 (`signoff/edasich_cdr_eco1.toml`), release 1.1's bus-error bench on the patched
+and on the frozen RTL,
 the four-state run, the directed marker-flag and histogram-clear benches, each with its failing
 case, the flow through placement of both levels (the top against views of the placed partition),
 `signoff run --early` on each placed level and the floorplan check with its failing case. In a
 clean clone of commit 5e485a3, with an empty HOME on an otherwise idle machine of 15 cores,
 `.ci/run` passed in 22.0 minutes (1,320 s); CI's own run of commit c2cf22b took 24.7 minutes
-(1,480 s).
+(1,480 s). With release 1.1's steps added, `mk/ci.mk` runs six steps at once in a make of its own:
+the two tops' mutants and the flow to placement each in a slot from the start, the shorter steps at
+a lower priority. A clean clone of commit 535d7bf then took 22.2 minutes with about 12 cores of
+other work on the machine (`runs/eco1_bench.rst`).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
@@ -135,6 +179,13 @@ swaps, final and GDS stages 6 minutes after it. The sign-off runs took about 15 
 `make reports_fail` and the other `*_fails` targets show each own check failing on a bad input;
 `make eco_resize_check_fails` shows the resize stage's check failing on the ECO stage's output,
 ahead of the resize.
+`make eco1` builds release 1.1 (`mk/eco1.mk`): it brings release 1.0 up to date in a make of its
+own, applies `eco/*.patch` to a copy of the sources, synthesizes the patched RTL with release 1.0's
+settings, finds the changed registers and their cones (`flow/eco_cone.py`), puts them into release
+1.0's routed database (`flow/eco_logic.tcl`), routes the changed nets with every other wire held
+(`flow/eco_route.tcl`), runs release 1.0's final and GDS steps, then `signoff run
+signoff/edasich_cdr_eco1.toml` and the own checks on the ECO's layout. On E3 the ECO's stages took
+about half an hour on 15 cores, most of it in the route's two rounds.
 `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in
 `build/handoff`, the top's own abstract and timing views among them, with stand-alone SDC for each
 mode and corner (`flow/handoff_sdc.tcl`, checked by `checks/handoff_sdc.tcl`) and a SPEF named for
@@ -151,6 +202,7 @@ installed flow (`$FLOW_HOME/platforms/asap7`), used by path.
 | `rtl/` | Verilog, one module per file; `rtl/macro/` holds our models of the SRAM macros and kit cells |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tb/` | lane and top benches, `tb/pending` |
+| `eco/` | release 1.1's RTL and bench patches against the frozen `rtl/` and `tb/`, applied by `make eco1` to a copy |
 | `tests/cases/` | vectors written by `model/make_vectors.py` |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the GDS's DEF copy and the floorplan check |
