@@ -125,6 +125,8 @@ Closed for release 1.1 (run E3, commit 0b01873 with the record of 111889e):
   shows it failing on release 1.0's (102 and 3 errors), and twelve hand mutants of the new decode
   were all caught (`runs/eco1_bench.rst`). The top's bench, coverage (98.88% of lines, 98.51% of
   branches) and mutants (28 of 30, and 20 of 20 in control logic) pass on the patched RTL.
+- CI with release 1.1's steps: `.ci/run` passed in 16.9 minutes (1,012 s) in a clean clone of
+  commit 2c01e60 with an empty HOME on an otherwise idle machine, within the 20-minute aim.
 - The route of only the changed nets, with the cause of T15's stalled ECO route found and written
   down (`runs/eco1.rst`): the clock nets' non-default-rule stubs read back from a routed database.
 
@@ -136,10 +138,6 @@ Open:
   clock pins, and the resize stage judges register clock pins only.
 - Run T15 is not a build from an empty `build/`: it reused L10's and T14's stages by content (L10
   and T14 were one such build, at commit 7aa297b).
-- CI with release 1.1's bench, coverage and mutants added took 22.2 minutes in a clean clone of
-  commit 535d7bf with about 12 cores of other work on the machine, and 19.6 minutes in an earlier
-  ordering with about 7. It was not measured on an idle machine, so the 20-minute aim is not shown
-  to be met (see Building and testing).
 - `make eco1` was not run from an empty `build/`. E3 was made by the ECO stages' commands on release
   1.0's cached build, and `make --trace build/eco1/6_final.gds` then found every ECO stage up to date.
 - Release 1.1's hand-off views are not written: `make handoff` writes release 1.0's. Release 1.1's
@@ -162,8 +160,9 @@ clean clone of commit 5e485a3, with an empty HOME on an otherwise idle machine o
 `.ci/run` passed in 22.0 minutes (1,320 s); CI's own run of commit c2cf22b took 24.7 minutes
 (1,480 s). With release 1.1's steps added, `mk/ci.mk` runs six steps at once in a make of its own:
 the two tops' mutants and the flow to placement each in a slot from the start, the shorter steps at
-a lower priority. A clean clone of commit 535d7bf then took 22.2 minutes with about 12 cores of
-other work on the machine (`runs/eco1_bench.rst`).
+a lower priority. A clean clone of commit 2c01e60, with an empty HOME on an otherwise idle
+machine of 15 cores, passed `.ci/run` in 16.9 minutes (1,012 s); with about 12 cores of other work
+on the machine, commit 535d7bf took 22.2 minutes (`runs/eco1_bench.rst`).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
