@@ -3,7 +3,15 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No file is intermediate. GNU make treats a file that it first meets as a pattern rule's
+# prerequisite as intermediate, and checks such a file's own prerequisites against the target's
+# date instead of the file's. build/sums/make_THREADS.var was one: its phony prerequisite FORCE has
+# no file, which counts as newer than anything, so the lane's floorplan, and every stage after it,
+# was remade with every prerequisite older ("due to: unknown reasons" under --debug=why). For a
+# stage sum the same check compared the committed file's date with the stage's, which a fresh
+# checkout would defeat. Every stage and sum is therefore an ordinary target, and none is deleted.
+.NOTINTERMEDIATE:
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -284,17 +292,19 @@ clean_lane:
 clean_top:
 	rm -rf $(TOP)
 
-# Sign-off of both levels and the own checks, from whatever the build holds, with each run's
-# figures recorded in runs/signoff.csv; run it as
-# 'make -k signoff' from a clean checkout to rebuild everything first. The top's run needs the
-# partition's, since its levels check reads that report.
+# Sign-off of both levels and of release 1.1's ECO, and the own checks on both top layouts, from
+# whatever the build holds, with each run's figures recorded in runs/signoff.csv; run it as
+# 'make -k -j2 signoff' from a clean checkout to rebuild everything first: the partition, the top
+# (release 1.0) and the ECO on the top's routed database (release 1.1, mk/eco1.mk). The top's runs
+# need the partition's, since their levels check reads that report.
 .PHONY: signoff signoff_lane signoff_top handoff
 
 # The own checks read the final layouts, so they follow the sign-off runs in a make of their own,
-# which runs whether or not a sign-off run failed.
+# which runs whether or not a sign-off run failed; release 1.1's checks follow release 1.0's.
 signoff:
-	status=0; $(MAKE) signoff_lane signoff_top || status=1; \
-	$(MAKE) reports scan_shift shift_hold four_state check_floorplan || status=1; exit $$status
+	status=0; $(MAKE) signoff_lane signoff_top signoff_eco1 || status=1; \
+	$(MAKE) reports scan_shift shift_hold four_state check_floorplan || status=1; \
+	$(MAKE) eco1_checks || status=1; exit $$status
 
 signoff_lane: $(LANE)/6_final.gds
 	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8 --record

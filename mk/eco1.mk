@@ -44,11 +44,11 @@ $(ECO1)/1_synth.v: $(ECO1)/rtl.sum $(call sum,$(SYNTH_SCRIPTS))
 	$(call KEEP_IF_SAME,$@)
 
 # Release 1.0's results that the ECO reads, followed by content
-# The ECO's stages name none of release 1.0's files as a prerequisite: 'make eco1' brings release 1.0
-# up to date in a make of its own first, and a change in it reaches the ECO through this sum.
-ECO1_START := $(TOP)/6_final.odb $(TOP)/1_synth.v $(LANE)/cdr_lane_slow.lib $(LANE)/6_final.gds $(LANE)/cdr_lane.lef
+# A release 1.0 stage that is rebuilt with the same result leaves the ECO as it is.
+ECO1_START := $(TOP)/6_final.odb $(TOP)/1_synth.v $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib \
+	$(LANE)/cdr_lane_fast.lib $(LANE)/6_final.gds $(LANE)/cdr_lane.lef
 
-$(ECO1)/release.sum: FORCE
+$(ECO1)/release.sum: $(ECO1_START)
 	mkdir -p $(@D)
 	md5sum $(ECO1_START) > $@.new
 	$(call KEEP_IF_SAME,$@)
@@ -85,18 +85,16 @@ $(ECO1)/%: export GDS_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFO
 $(ECO1)/%: export GDS_BLOCKS := $(abspath $(LANE)/6_final.gds)
 
 # Release 1.1: the ECO from release 1.0's database, its sign-off and the own checks on its layout
-# From a clean checkout this builds release 1.0 and signs off its partition first, since the
-# levels check reads the partition's report.
+# 'make signoff' runs both targets; 'make eco1' is the ECO's own. The sign-off run needs the
+# partition's, since the levels check reads that report.
 .PHONY: eco1 signoff_eco1 eco1_checks eco1_reports eco1_scan eco1_four_state eco1_floorplan
 ECO1_REPORTS := build/reports_eco1
 ECO1_SCAN := build/scan_eco1
 
 eco1:
-	$(MAKE) $(TOP)/6_final.gds $(LANE)/6_final.gds views
-	test -f build/signoff/cdr_lane/report.json || $(MAKE) signoff_lane
 	status=0; $(MAKE) signoff_eco1 || status=1; $(MAKE) eco1_checks || status=1; exit $$status
 
-signoff_eco1: $(ECO1)/6_final.gds
+signoff_eco1: $(ECO1)/6_final.gds | signoff_lane
 	signoff run signoff/edasich_cdr_eco1.toml --out build/signoff/edasich_cdr_eco1 -j 8 --record
 
 eco1_checks:

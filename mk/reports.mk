@@ -19,12 +19,12 @@ TOP_DB ?= $(TOP)/6_final.odb
 report_inputs = CORNER=$(1) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF)
 
-.PHONY: reports flat_timing clock_tree gray_bus figures figures_lane figures_top
+.PHONY: reports flat_timing clock_tree gray_bus figures figures_lane figures_top sram_clock_pins
 .PHONY: estimated_inputs estimated_inputs_lane estimated_inputs_top
-.PHONY: reports_fail flat_timing_fails clock_tree_fails gray_bus_fails figures_fails
+.PHONY: reports_fail flat_timing_fails clock_tree_fails gray_bus_fails figures_fails sram_clock_pins_fails
 .PHONY: instance_tables instance_tables_fails
 
-reports: flat_timing clock_tree gray_bus figures
+reports: flat_timing clock_tree gray_bus figures sram_clock_pins
 
 # Flat setup and hold: slow corner for both, fast for hold
 flat_timing: flat_timing_slow flat_timing_fast
@@ -54,6 +54,15 @@ gray_bus_lane_%:
 gray_bus_flat_%:
 	mkdir -p $(REPORT_DIR)
 	LEVEL=edasich_cdr $(call report_inputs,$*) REPORTS=$(REPORT_DIR) $(REPORT_STA) checks/gray_bus.tcl | tee $(REPORT_DIR)/gray_bus_edasich_cdr_$*.log
+
+# Slew at the 24 SRAM clock pins of the top, at all three corners, against the macros' own
+# Liberty limit, with the statement's 60 ps bar for register clock pins beside it
+sram_clock_pins: sram_clock_pins_slow sram_clock_pins_typical sram_clock_pins_fast
+
+sram_clock_pins_%:
+	mkdir -p $(REPORT_DIR)
+	CORNER=$* LANE_LIB=$(LANE)/cdr_lane_$*.lib TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) REPORTS=$(REPORT_DIR) \
+		$(REPORT_STA) checks/sram_clock_pins.tcl | tee $(REPORT_DIR)/sram_clock_pins_$*.log
 
 # Clock and Gray bus tables by partition instance, from the logs above
 # The logs are no prerequisites, so that the record never starts a timing run; a missing log
@@ -92,7 +101,7 @@ estimated_inputs_top:
 # Each check must fail on a bad input, on its own figure
 REPORT_FAILS := build/reports/fails
 
-reports_fail: flat_timing_fails clock_tree_fails gray_bus_fails figures_fails instance_tables_fails
+reports_fail: flat_timing_fails clock_tree_fails gray_bus_fails figures_fails instance_tables_fails sram_clock_pins_fails
 
 # The top with core_clk's setup uncertainty 200 ps too large, and a front end that takes 520 ps
 # of the phase code's cycle instead of 360
@@ -126,6 +135,14 @@ figures_fails:
 	! LEVEL=cdr_lane SETTINGS=$(REPORT_FAILS)/settings_cdr_lane.tcl INPUT=$(LANE_DB) REPORTS=$(REPORT_FAILS) \
 		$(REPORT_OPENROAD) checks/figures.tcl > $(REPORT_FAILS)/figures.log
 	grep '^FAIL  utilization' $(REPORT_FAILS)/figures.log
+
+# The top at the typical corner against a 50 ps limit for every SRAM clock pin
+sram_clock_pins_fails:
+	mkdir -p $(REPORT_FAILS)
+	! SRAM_LIMIT_PS=50 CORNER=typical LANE_LIB=$(LANE)/cdr_lane_typical.lib TOP_NETLIST=$(TOP_NETLIST) \
+		TOP_SPEF=$(TOP_SPEF) REPORTS=$(REPORT_FAILS) $(REPORT_STA) checks/sram_clock_pins.tcl > $(REPORT_FAILS)/sram_clock_pins.log
+	grep '^u_deskew_sram1.u_macro/rclk .* FAIL$$' $(REPORT_FAILS)/sram_clock_pins.log
+	grep '^SRAM clock pins typical: [0-9]* failed$$' $(REPORT_FAILS)/sram_clock_pins.log
 
 # The top's fast clock log without partition 5's core_clk row
 REPORT_BAD := build/reports_bad
