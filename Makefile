@@ -323,8 +323,6 @@ $(TOP)/edasich_cdr_%.lib: $(TOP)/6_final.odb $(call sum,flow/views.tcl) $(TOP_DE
 $(TOP)/edasich_cdr.lef: $(TOP)/6_final.odb $(call sum,flow/abstract.tcl) $(TOP_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
 
-TOP_VIEWS := $(TOP)/edasich_cdr.lef $(TOP)/edasich_cdr_slow.lib $(TOP)/edasich_cdr_typical.lib $(TOP)/edasich_cdr_fast.lib
-
 # Stand-alone SDC and SPEF of each level, mode and corner
 # Both levels' SDC count their port budgets from the registers' mean clock arrival through a
 # helper of the sign-off installation, which the chip's tools do not have. flow/handoff_sdc.tcl
@@ -379,27 +377,54 @@ handoff_sdc_fails: $(LANE)/handoff/func_slow.sdc
 		$(OPENROAD) checks/handoff_sdc.tcl > $(LANE)/handoff/wrong_func_slow.log
 	grep -E '^FAIL +(setup|hold) +(group|port)' $(LANE)/handoff/wrong_func_slow.log
 
-# Each level's files for the chip, its SDC and SPEF named for their mode and corner
-# The folders are cleared first, so that no SDC of an earlier hand-off, which sourced the sign-off
+# Each release's files for the chip, its SDC and SPEF named for their mode and corner
+# The partition's files serve both releases, since release 1.1 changes only the top, whose files
+# mk/eco1.mk adds to handoff_files. They are made in a make of their own, HANDOFF_JOBS at a time.
+# The folder is cleared first, so that no SDC of an earlier hand-off, which sourced the sign-off
 # helper, stays beside the new ones.
-handoff: $(LANE)/6_final.gds $(TOP)/6_final.gds views $(TOP_VIEWS) \
-		$(foreach level,$(LANE) $(TOP),$(call handoff_sdc_of,$(level)) $(call handoff_spef_of,$(level)))
-	rm -rf $(HANDOFF)/cdr_lane $(HANDOFF)/edasich_cdr
-	mkdir -p $(HANDOFF)/cdr_lane $(HANDOFF)/edasich_cdr
+HANDOFF_JOBS ?= 4
+HANDOFF_RELEASES := 1.0 1.1
+handoff_top_of = $(if $(filter 1.0,$(1)),$(TOP),$(ECO1))
+handoff_top_files = $(1)/6_final.gds $(1)/edasich_cdr.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/edasich_cdr_$(corner).lib) $(call handoff_sdc_of,$(1)) $(call handoff_spef_of,$(1))
+
+.PHONY: handoff_files
+handoff_files: $(LANE)/6_final.gds views $(call handoff_sdc_of,$(LANE)) $(call handoff_spef_of,$(LANE)) \
+		$(call handoff_top_files,$(TOP))
+
+handoff:
+	$(MAKE) -j $(HANDOFF_JOBS) handoff_files
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/cdr_lane
 	cp $(LANE)/6_final.gds $(HANDOFF)/cdr_lane/cdr_lane.gds
-	cp $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib $(HANDOFF)/cdr_lane/
 	cp $(LANE)/6_final.v $(HANDOFF)/cdr_lane/cdr_lane.v
-	cp $(TOP)/6_final.gds $(HANDOFF)/edasich_cdr/edasich_cdr.gds
-	cp $(TOP_VIEWS) $(HANDOFF)/edasich_cdr/
-	cp $(TOP)/6_final.v $(HANDOFF)/edasich_cdr/edasich_cdr.v
-	for level in cdr_lane edasich_cdr; do \
-		for corner in $(HANDOFF_CORNERS); do \
-			cp build/$$level/handoff/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-			for mode in $(HANDOFF_MODES); do \
-				cp build/$$level/handoff/$${mode}_$$corner.sdc $(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc; \
-			done; \
-		done; \
-	done
+	cp $(LANE)/cdr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/cdr_lane_$(corner).lib) $(HANDOFF)/cdr_lane/
+	$(call handoff_copy,$(LANE),$(HANDOFF)/cdr_lane,cdr_lane)
+	$(foreach release,$(HANDOFF_RELEASES),$(call handoff_top_copy,$(call handoff_top_of,$(release)),$(HANDOFF)/release_$(release)/edasich_cdr))
+	python3 flow/compare_views.py --old-lef $(HANDOFF)/release_1.0/edasich_cdr/edasich_cdr.lef \
+		--new-lef $(HANDOFF)/release_1.1/edasich_cdr/edasich_cdr.lef \
+		$(foreach corner,$(HANDOFF_CORNERS),--old-lib $(HANDOFF)/release_1.0/edasich_cdr/edasich_cdr_$(corner).lib \
+			--new-lib $(HANDOFF)/release_1.1/edasich_cdr/edasich_cdr_$(corner).lib) \
+		--output $(HANDOFF)/release_1.1/ports_against_1.0.txt
+	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
+
+# A level's SPEF and SDC of every corner and mode, renamed for the chip
+define handoff_copy
+for corner in $(HANDOFF_CORNERS); do \
+	cp $(1)/handoff/$$corner.spef $(2)/$(3)_$$corner.spef; \
+	for mode in $(HANDOFF_MODES); do cp $(1)/handoff/$${mode}_$$corner.sdc $(2)/$(3)_$${mode}_$$corner.sdc; done; \
+done
+endef
+
+# A release's top, with the partitions merged into its GDS and kept as instances in its netlist
+define handoff_top_copy
+mkdir -p $(2)
+cp $(1)/6_final.gds $(2)/edasich_cdr.gds
+cp $(1)/6_final.v $(2)/edasich_cdr.v
+cp $(1)/edasich_cdr.lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/edasich_cdr_$(corner).lib) $(2)/
+$(call handoff_copy,$(1),$(2),edasich_cdr)
+
+endef
 
 # Layout pictures in doc/images, drawn by KLayout from the final GDS of each level
 .PHONY: pictures

@@ -10,23 +10,38 @@ made them (see ``runs/``).
 Releases
 ========
 
-Release 1.0 (commit b43f8ed) is the block as first signed off, and ``make signoff`` still builds it
-exactly. Release 1.1 changes the AHB slave's answer in two cases: a transfer to an address that maps
-to nothing and a write to a read-only top register get the two-cycle ERROR, where release 1.0 answers
-OKAY (interface document, section "Changes from release 1.0"). Software that sweeps the block's
-address window must allow for the ERROR response on release 1.1.
+Release 1.0 (commit b43f8ed) is the block as first signed off. Release 1.1 (commit 111889e) changes
+the AHB slave's answer in two cases: a transfer to an address that maps to nothing and a write to a
+read-only top register get the two-cycle ERROR, where release 1.0 answers OKAY (interface document,
+section "Changes from release 1.0"). Software that sweeps the block's address window must allow for
+the ERROR response on release 1.1. ``make signoff`` builds and signs off both.
 
-Release 1.1 is a functional ECO on release 1.0's routed top (``make eco1``, run record
+Release 1.1 is a functional ECO on release 1.0's routed top (``mk/eco1.mk``, run record
 ``runs/eco1.rst``). The new next-state logic of six ``ahb_slave`` registers sits in free sites beside
 the slave, and only the nets whose pins changed were routed again. The partitions, their views, the
 ports and pins, the power grid, the SRAMs, the clock trees and the scan chains are release 1.0's, so
-a floorplan, supply and scan setup made for release 1.0 serve release 1.1 unchanged. The top's GDS,
-netlist and SPEF differ and come from ``build/eco1``.
+a floorplan, supply and scan setup made for release 1.0 serve release 1.1 unchanged.
 
 Hand-off views
 ==============
 
-``make handoff`` collects them in ``build/handoff``:
+``make handoff`` collects each release's files in a folder of its own under ``build/handoff``. The
+partition's files serve both releases, since release 1.1 changes only the top.
+
+.. table:: Hand-off folders
+
+   =====================================  ====================================================
+   folder                                 contents
+   =====================================  ====================================================
+   ``cdr_lane/``                          the partition, placed eight times in both releases
+   ``release_1.0/edasich_cdr/``           the top of release 1.0, from ``build/edasich_cdr``
+   ``release_1.1/edasich_cdr/``           the top of release 1.1, from ``build/eco1``
+   ``release_1.1/ports_against_1.0.txt``  release 1.1's top against release 1.0's at the ports
+   ``MD5SUMS``                            a checksum of every file above
+   =====================================  ====================================================
+
+Each top folder holds the same file names, so a chip flow takes one release or the other by its
+folder alone.
 
 .. table:: Hand-off views
 
@@ -34,7 +49,7 @@ Hand-off views
    view          ``edasich_cdr`` (the block)                     ``cdr_lane`` (placed eight times inside it)
    ============  ==============================================  ==============================================
    GDS           ``edasich_cdr.gds``, partitions merged          ``cdr_lane.gds``
-   LEF           ``edasich_cdr.lef``, abstract of the top          ``cdr_lane.lef``
+   LEF           ``edasich_cdr.lef``, abstract of the top        ``cdr_lane.lef``
    Liberty       ``edasich_cdr_{slow,typical,fast}.lib``         ``cdr_lane_{slow,typical,fast}.lib``
    netlist       ``edasich_cdr.v``, partitions as instances      ``cdr_lane.v``
    SPEF          ``edasich_cdr_CORNER.spef``, one extraction     ``cdr_lane_CORNER.spef``

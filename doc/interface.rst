@@ -813,8 +813,8 @@ Changes from release 1.0
 ------------------------
 
 Release 1.1 changes only the AHB slave's answer in two cases, and everything else in this document
-holds for both releases. Release 1.0 is still built by ``make signoff``, and release 1.1 by ``make
-eco1``, as a functional ECO on release 1.0's routed layout.
+holds for both releases. ``make signoff`` builds both, release 1.1 as a functional ECO on release
+1.0's routed layout.
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,24 @@ $(ECO1)/6_final.odb: $(ECO1)/2_eco_route.odb $(call sum,flow/final.tcl flow/repo
 $(ECO1)/%: export GDS_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(abspath $(LANE)/cdr_lane.lef)
 $(ECO1)/%: export GDS_BLOCKS := $(abspath $(LANE)/6_final.gds)
 
+# Release 1.1's hand-off views
+# The top's abstract, timing views, SPEF and SDC, written from the ECO's database by release 1.0's
+# rules; the partition's are release 1.0's.
+$(ECO1)/edasich_cdr_%.lib: $(ECO1)/6_final.odb $(call sum,flow/views.tcl) $(TOP_DEPS)
+	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
+
+$(ECO1)/edasich_cdr.lef: $(ECO1)/6_final.odb $(call sum,flow/abstract.tcl) $(TOP_DEPS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
+
+$(call handoff_spef_of,$(ECO1)): $(ECO1)/handoff/%.spef: $(ECO1)/6_final.odb
+	$(handoff_spef)
+
+$(call handoff_sdc_of,$(ECO1)): $(ECO1)/handoff/%.sdc: $(ECO1)/6_final.odb $(call handoff_spef_of,$(ECO1)) \
+		$(call handoff_sdc_deps,edasich_cdr) $(TOP_DEPS) $(TOP)/lane_timing.copy
+	$(handoff_sdc)
+
+handoff_files: $(call handoff_top_files,$(ECO1))
+
 # Release 1.1: the ECO from release 1.0's database, its sign-off and the own checks on its layout
 # 'make signoff' runs both targets; 'make eco1' is the ECO's own. The sign-off run needs the
 # partition's, since the levels check reads that report.
