@@ -8,14 +8,13 @@ import sys
 import textwrap
 
 # The logs do not name the build that they read, so its runs and commits are named here.
-RUN = "R1.1"
 TOP_RUN = "T15"
 LANE_RUN = "L11"
-ECO_RUN = "E3"
-BUILD_COMMIT = "a229f25"
+BUILD_COMMIT = "0170bd0"
+RELEASE = "1.0"
+RELEASE_COMMIT = "b43f8ed"
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
-SLEW_CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 LANES = range(8)
 INSTANCES = [f"u_lane{lane}" for lane in LANES]
 SRAM_PINS = [f"u_deskew_sram{lane}.u_macro/{pin}" for lane in LANES for pin in ("rclk", "wclk")]
@@ -44,12 +43,6 @@ GRAY_BIT = re.compile(rf"^(\w+)\s+(write|read)\s+(\d+)\s+\w+>\w+\s+\S+\s+({NUMBE
 GRAY_VERDICT = re.compile(rf"^(PASS|FAIL)  (\w+)\s+(write|read)\s+delay ({NUMBER}) ps "
                           rf"\(at most \d+\), spread ({NUMBER}) ps \(at most \d+\)$")
 GRAY_END = re.compile(r"^Gray bus (\w+) (\w+): (all passed|\d+ failed)$")
-SLEW_HEADER = re.compile(r"^pin\s+macro\s+rise_ps\s+fall_ps\s+limit_ps\s+bar_ps\s+verdict$")
-SLEW_ROW = re.compile(rf"^(\S+)\s+(fake\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(over|within)"
-                      r"\s+(PASS|FAIL)$")
-SLEW_WORST = re.compile(rf"^worst SRAM clock-pin slew at (\w+): ({NUMBER}) ps over (\d+) pins$")
-SLEW_END = re.compile(r"^SRAM clock pins (\w+): (all passed|\d+ failed)$")
-REGISTER_BAR = 60.0
 
 failures = []
 
@@ -303,49 +296,6 @@ def gray_buses(reports, level, corner, instances):
     return figures
 
 
-# SRAM clock-pin slew
-def sram_slews(reports, corner):
-    path = os.path.join(reports, f"sram_clock_pins_{corner}.log")
-    pins, lines = {}, {}
-    worst = end = None
-    log_lines = read_lines(path)
-    for line in log_lines:
-        if not line.strip() or SLEW_HEADER.match(line):
-            continue
-        if match := SLEW_ROW.match(line):
-            name, macro, rise, fall, limit, bar, verdict = match.groups()
-            rise, fall, limit = Figure(rise), Figure(fall), Figure(limit)
-            slew = max(rise, fall, key=lambda figure: figure.value)
-            if verdict != ("FAIL" if slew.value > limit.value else "PASS"):
-                fail(f"{path}: {name}: verdict {verdict} does not follow from its figures")
-            if bar != ("over" if slew.value > REGISTER_BAR else "within"):
-                fail(f"{path}: {name}: '{bar}' does not follow from {slew.text} ps")
-            store(pins, (name,), (macro, slew, limit, verdict), path, line)
-        elif match := SLEW_WORST.match(line):
-            worst = match
-            lines["worst"] = line
-        elif match := SLEW_END.match(line):
-            end = match
-            lines["end"] = line
-        else:
-            fail(f"{path}: unparsed line: {line}")
-    if not log_lines:
-        return None
-    if not end or end.group(1) != corner:
-        fail(f"{path}: no closing 'SRAM clock pins {corner}' line, the log is cut short")
-    elif end.group(2) != "all passed":
-        fail(f"{path}: the check reported {end.group(2)}")
-    if sorted(name for (name,) in pins) != sorted(SRAM_PINS):
-        fail(f"{path}: the pins read are not the {len(SRAM_PINS)} SRAM clock pins")
-        return None
-    if not worst or worst.group(1) != corner or int(worst.group(3)) != len(SRAM_PINS) or \
-            not Figure(worst.group(2)) == max((pins[(name,)][1] for name in SRAM_PINS),
-                                              key=lambda figure: figure.value):
-        fail(f"{path}: the worst-slew line does not follow from the rows")
-        return None
-    return {"pins": pins, "lines": lines}
-
-
 # Tables
 def table_text(title, group_size, header, rows):
     """A simple table whose last columns fall into one group per corner."""
@@ -409,30 +359,6 @@ def gray_rows(top, lane):
     return rows
 
 
-def slew_rows(slews):
-    rows = []
-    for name in SRAM_PINS:
-        macro, _, limit, _ = slews["slow"]["pins"][(name,)]
-        figures = [slews[corner]["pins"][(name,)] for corner, _ in SLEW_CORNERS]
-        if any(figure[0] != macro or not figure[2] == limit for figure in figures):
-            fail(f"{name}: the macro or its limit differs between the corners")
-        rows.append([f"``{name}``", f"``{macro}``", limit.text] +
-                    [figure[1].text for figure in figures] +
-                    ["over" if figures[1][1].value > REGISTER_BAR else "within"])
-    return rows
-
-
-def simple_table(title, header, rows):
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-
-    def line(cells):
-        return ("   " + "  ".join(cell.ljust(size) for cell, size in zip(cells, widths))).rstrip()
-
-    rule = line(["=" * width for width in widths])
-    return [f".. table:: {title}", "", rule, line(header), rule] + \
-        [line(row) for row in rows] + [rule, ""]
-
-
 def span(figures):
     values = sorted(figures, key=lambda figure: figure.value)
     if values[0].text == values[-1].text:
@@ -448,55 +374,8 @@ def paragraph(text):
     return wrapped.replace("\0", " ").split("\n") + [""]
 
 
-def sram_text(slews, slews_release, slew_table):
-    def worst(corner):
-        return max((slews[corner]["pins"][(name,)][1] for name in SRAM_PINS),
-                   key=lambda figure: figure.value)
-
-    typical = [slews["typical"]["pins"][(name,)][1] for name in SRAM_PINS]
-    over = sorted((figure.value, name) for figure, name in zip(typical, SRAM_PINS)
-                  if figure.value > REGISTER_BAR)
-    limits = sorted({slews["slow"]["pins"][(name,)][2].text for name in SRAM_PINS})
-    text = paragraph(
-        "Each of the 24 SRAM clock pins is timed on the routed top of run "
-        f"{ECO_RUN} (release 1.1) by ``checks/sram_clock_pins.tcl``, with the SPEF of the final "
-        "stage and propagated clocks, and its larger slew (rise or fall) is held to the macro's "
-        "own Liberty limit. Neither macro gives a pin its own ``max_transition``, so the limit is "
-        f"the library's ``default_max_transition`` of {' and '.join(limits)} ps. The 60 ps that "
-        "register clock pins meet at TT is shown beside it, and it is no limit for a macro pin.")
-    summary = (
-        f"The worst pin reads {worst('slow').text} ps at SS, {worst('typical').text} ps at TT and "
-        f"{worst('fast').text} ps at FF, so every pin is within its macro's limit at every corner. "
-        f"At TT {len(over)} of the 24 pins are over the 60 ps bar")
-    if over:
-        summary += (f", from {over[0][0]:.1f} to {over[-1][0]:.1f} ps. These are findings, not "
-                    "misses, since the macros' Liberty allows them.")
-    else:
-        summary += "."
-    text += paragraph(summary)
-    same = [name for name in SRAM_PINS if all(
-        slews_release[corner]["pins"][(name,)][1] == slews[corner]["pins"][(name,)][1]
-        for corner, _ in SLEW_CORNERS)]
-    if len(same) == len(SRAM_PINS):
-        text += paragraph(
-            f"The same check on release 1.0's top (run {TOP_RUN}) reads the same figure at every "
-            "pin and corner. From the logs:")
-    else:
-        text += paragraph(
-            f"The same check on release 1.0's top (run {TOP_RUN}) reads the same figure at "
-            f"{len(same)} of the 24 pins at every corner. From the logs:")
-    text += [".. code-block:: text", ""]
-    for corner, _ in SLEW_CORNERS:
-        text += ["   " + slews[corner]["lines"]["worst"], "   " + slews[corner]["lines"]["end"]]
-    text.append("")
-    text += simple_table(f"Slew at the SRAM clock pins, run {ECO_RUN} (ps)",
-                         ["pin", "macro", "limit", "SS", "TT", "FF", "60 ps bar at TT"],
-                         slew_table)
-    return text
-
-
 # Record
-def record(top_clock, top_gray, clock_table, gray_table, slews, slews_release, slew_table):
+def record(top_clock, top_gray, clock_table, gray_table):
     slow, fast = (top_clock[corner] for corner, _ in CORNERS)
     core, own = "core_clk", "lane{}_clk"
 
@@ -524,10 +403,11 @@ def record(top_clock, top_gray, clock_table, gray_table, slews, slews_release, s
         "The top places the hardened ``cdr_lane`` eight times, as ``u_lane0`` to ``u_lane7``. "
         "This record gives the clock insertion and skew of each partition instance and the delay "
         "and spread of its two Gray pointer buses at the slow corner (SS 0.63 V 100 C) and the "
-        f"fast corner (FF), and the slew at the SRAM clock pins at SS, TT and FF. Run {RUN}, one "
-        f"``make -k -j2 signoff`` from an empty build at commit {BUILD_COMMIT}, made the lane "
-        f"(run {LANE_RUN}), release 1.0's top (run {TOP_RUN}) and release 1.1's ECO on it (run "
-        f"{ECO_RUN}), and the figures are those of that run.")
+        f"fast corner (FF), on the layout of run {TOP_RUN}. One ``make -k -j2 signoff`` at commit "
+        f"{BUILD_COMMIT}, on the cached build of runs L10 and T14, made it together with the "
+        f"lane's run {LANE_RUN}. These are the figures "
+        f"of release {RELEASE} (commit {RELEASE_COMMIT}), which differs from commit "
+        f"{BUILD_COMMIT} only in ``tb/pending``, a file that no stage reads.")
     text += paragraph(
         "The figures come from the logs of the own clock tree and Gray bus checks, which "
         "``make signoff`` ran on the final layouts after the sign-off runs. They time the top "
@@ -594,23 +474,18 @@ def record(top_clock, top_gray, clock_table, gray_table, slews, slews_release, s
                                        "read spread"] * 2,
                        gray_table)
 
-    text += ["SRAM clock pins", "===============", ""]
-    text += sram_text(slews, slews_release, slew_table)
-
     text += ["Not covered", "===========", ""]
     text += paragraph(
         "The checks report the late insertion only, and only at SS and FF. Early insertion and "
         "the typical corner are left to sign-off's ``clocks`` and ``slack``. The SRAMs have "
-        "typical views only, which every corner reads, so the SRAM rows and the SRAM slews are "
-        "estimates. The logs do not name the layout they read, so the run is named from the run "
-        "table.")
+        "typical views only, which both corners read, so the SRAM rows are estimates. The logs "
+        "do not name the layout they read, so the run is named from the run table.")
     return "\n".join(text).rstrip("\n") + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/reports")
-    parser.add_argument("--eco-reports", default="build/reports_eco1")
     parser.add_argument("--output", default="runs/instance_tables.rst")
     arguments = parser.parse_args()
 
@@ -622,11 +497,6 @@ def main():
         lane_gray[corner] = gray_buses(arguments.reports, "cdr_lane", corner, ["cdr_lane"])
     clock_table = clock_rows(top_clock, lane_clock)
     gray_table = gray_rows(top_gray, lane_gray)
-    slews = {corner: sram_slews(arguments.eco_reports, corner) for corner, _ in SLEW_CORNERS}
-    slews_release = {corner: sram_slews(arguments.reports, corner) for corner, _ in SLEW_CORNERS}
-    slew_table = []
-    if all(slews.values()) and all(slews_release.values()):
-        slew_table = slew_rows(slews)
 
     # The record is written from a complete set only, so a failed run leaves the last one standing.
     if failures:
@@ -634,7 +504,7 @@ def main():
             print(f"FAIL  {message}")
         print(f"instance tables: {len(failures)} failed, {arguments.output} not written")
         return 1
-    text = record(top_clock, top_gray, clock_table, gray_table, slews, slews_release, slew_table)
+    text = record(top_clock, top_gray, clock_table, gray_table)
     partial = arguments.output + ".partial"
     with open(partial, "w", encoding="utf-8") as handle:
         handle.write(text)

@@ -64,12 +64,11 @@ sram_clock_pins_%:
 	CORNER=$* LANE_LIB=$(LANE)/cdr_lane_$*.lib TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) REPORTS=$(REPORT_DIR) \
 		$(REPORT_STA) checks/sram_clock_pins.tcl | tee $(REPORT_DIR)/sram_clock_pins_$*.log
 
-# Clock, Gray bus and SRAM clock-pin tables by partition instance, from the logs above and
-# release 1.1's SRAM logs
+# Clock and Gray bus tables by partition instance, from the logs above
 # The logs are no prerequisites, so that the record never starts a timing run; a missing log
 # fails the generator instead.
 instance_tables:
-	python3 checks/instance_tables.py --reports $(REPORT_DIR) --eco-reports $(ECO1_REPORTS) --output runs/instance_tables.rst
+	python3 checks/instance_tables.py --reports $(REPORT_DIR) --output runs/instance_tables.rst
 
 # SLVT share of both levels, the lane's utilization and the top's channels
 figures: figures_lane figures_top
@@ -145,20 +144,15 @@ sram_clock_pins_fails:
 	grep '^u_deskew_sram1.u_macro/rclk .* FAIL$$' $(REPORT_FAILS)/sram_clock_pins.log
 	grep '^SRAM clock pins typical: [0-9]* failed$$' $(REPORT_FAILS)/sram_clock_pins.log
 
-# The top's fast clock log without partition 5's core_clk row, and release 1.1's typical SRAM
-# log without one pin
+# The top's fast clock log without partition 5's core_clk row
 REPORT_BAD := build/reports_bad
 
 instance_tables_fails:
-	mkdir -p $(REPORT_BAD)/eco1
-	rm -f $(REPORT_BAD)/*.log $(REPORT_BAD)/eco1/*.log $(REPORT_BAD)/instance_tables.rst
-	cp $(REPORT_DIR)/clock_tree_*.log $(REPORT_DIR)/gray_bus_*.log $(REPORT_DIR)/sram_clock_pins_*.log $(REPORT_BAD)
-	cp $(ECO1_REPORTS)/sram_clock_pins_*.log $(REPORT_BAD)/eco1
+	mkdir -p $(REPORT_BAD)
+	rm -f $(REPORT_BAD)/*.log $(REPORT_BAD)/instance_tables.rst
+	cp $(REPORT_DIR)/clock_tree_*.log $(REPORT_DIR)/gray_bus_*.log $(REPORT_BAD)
 	sed -i '/^core_clk  *u_lane5 /d' $(REPORT_BAD)/clock_tree_edasich_cdr_fast.log
-	sed -i '/^u_histogram_sram3.u_macro\/clk /d' $(REPORT_BAD)/eco1/sram_clock_pins_typical.log
-	! python3 checks/instance_tables.py --reports $(REPORT_BAD) --eco-reports $(REPORT_BAD)/eco1 \
-		--output $(REPORT_BAD)/instance_tables.rst > $(REPORT_BAD)/instance_tables.log
+	! python3 checks/instance_tables.py --reports $(REPORT_BAD) --output $(REPORT_BAD)/instance_tables.rst \
+		> $(REPORT_BAD)/instance_tables.log
 	grep '^FAIL  .*clock_tree_edasich_cdr_fast.log: no core_clk row for u_lane5' $(REPORT_BAD)/instance_tables.log
-	grep '^FAIL  .*eco1/sram_clock_pins_typical.log: the pins read are not the 24 SRAM clock pins' \
-		$(REPORT_BAD)/instance_tables.log
 	test ! -e $(REPORT_BAD)/instance_tables.rst
