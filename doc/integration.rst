@@ -14,7 +14,10 @@ Release 1.0 (commit b43f8ed) is the block as first signed off. Release 1.1 (comm
 the AHB slave's answer in two cases: a transfer to an address that maps to nothing and a write to a
 read-only top register get the two-cycle ERROR, where release 1.0 answers OKAY (interface document,
 section "Changes from release 1.0"). Software that sweeps the block's address window must allow for
-the ERROR response on release 1.1. ``make signoff`` builds and signs off both.
+the ERROR response on release 1.1. ``make signoff`` builds and signs off both. Note that no
+layout or view of either release exists at present: the build that made them is gone, and run
+R1.1 (``runs/r1_1.rst``) made a different top from the same inputs, which stopped in its resize
+stage, so neither release's views have been handed off.
 
 Release 1.1 is a functional ECO on release 1.0's routed top (``mk/eco1.mk``, run record
 ``runs/eco1.rst``). The new next-state logic of six ``ahb_slave`` registers sits in free sites beside

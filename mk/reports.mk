@@ -141,7 +141,7 @@ sram_clock_pins_fails:
 	mkdir -p $(REPORT_FAILS)
 	! SRAM_LIMIT_PS=50 CORNER=typical LANE_LIB=$(LANE)/cdr_lane_typical.lib TOP_NETLIST=$(TOP_NETLIST) \
 		TOP_SPEF=$(TOP_SPEF) REPORTS=$(REPORT_FAILS) $(REPORT_STA) checks/sram_clock_pins.tcl > $(REPORT_FAILS)/sram_clock_pins.log
-	grep '^u_deskew_sram1.u_macro/rclk .* FAIL$$' $(REPORT_FAILS)/sram_clock_pins.log
+	grep -E '^u_(deskew|histogram)_sram[0-7]\.u_macro/[rw]?clk .* FAIL$$' $(REPORT_FAILS)/sram_clock_pins.log
 	grep '^SRAM clock pins typical: [0-9]* failed$$' $(REPORT_FAILS)/sram_clock_pins.log
 
 # The top's fast clock log without partition 5's core_clk row

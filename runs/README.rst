@@ -47,6 +47,8 @@ with 12.
    E1     top, ECO   GDS, sign-off     177.6 x 544.3    +8.5      0         +10.6    --            0      4,011.6 cells, 65,848.8 macros
    E2     top, ECO   GDS               177.6 x 544.3    --        --        --       --            0      --
    E3     top, ECO   GDS, sign-off     177.6 x 544.3    +8.5      0         +10.6    --            0      4,014.4 cells, 65,848.8 macros
+   R1.1   cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
+   R1.1   top        global route      177.6 x 544.3    +10.1     0         +20.0    0             --     --
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -89,11 +91,18 @@ repair had no margin, and an own slew check on its final layout found 12 pins ov
 went no further. E3 is release 1.1; its ``signoff run --release`` started at commit 0b01873 and read
 the record of commit 111889e.
 
+R1.1 is one ``make -k -j2 signoff`` from an empty ``build/`` in a clean clone of commit a229f25,
+meant to rebuild releases 1.0 and 1.1 (``r1_1.rst``). The lane repeats L11 in every figure and
+passed sign-off. The top, from the same inputs as T14, differed from it by global route (+10.1
+ps against +10.6 ps), and its resize stage stopped on a ``core_clk`` leaf that the clock tree stage
+had given two registers 114 um away (100.4 ps at TT), so nothing after it ran. A second build on
+the same machine gave the same databases.
+
 Records: ``ffe_taps.rst`` (the tap count), ``lane_placement.rst`` (L1 to L5),
 ``top_placement.rst`` (T1 to T7), ``clock_trees.rst`` (scan, the clock tree runs C1 to C4, L6 to
 L11 and T8 to T15), ``excerpts.rst`` (sign-off and own-check output of L8, T9, T11, T13, L10,
 T14, L11 and T15), ``eco1.rst`` and ``eco1_bench.rst`` (release 1.1's ECO, with E3's release run,
-and its bench) and
+and its bench), ``r1_1.rst`` (run R1.1) and
 ``instance_tables.rst`` (clock insertion and skew and the Gray buses of each
 partition instance of T15 at both corners, written by ``make instance_tables`` from the own
 checks' logs).

@@ -37,6 +37,18 @@ release 1.0 cell moved or resized, and 104 nets routed again with every other ne
 111889e, which is **release 1.1**. Its figures stand beside release 1.0's in the table below, and
 `runs/eco1.rst` compares them.
 
+**Neither release can be rebuilt now.** Run R1.1 (`runs/r1_1.rst`), one `make -k -j2 signoff`
+from an empty `build/` in a clean clone of commit a229f25, was to rebuild both releases and write
+their hand-off views. It rebuilt the lane exactly as L11 (SIGNOFF PASS), but the top, from the same
+inputs as T14 and T15, came out different (global route +10.1 ps against T14's +10.6 ps), and its
+resize stage stopped: the clock tree stage had hung two of row 2's histogram registers on a
+`core_clk` leaf in row 0, 114 um away, and their clock pins read 100.4 ps at TT, which no driver
+size fixes. No top GDS was made, so neither top was signed off again, the ECO did not run and no
+hand-off view was written. A second build on the same machine repeated R1.1's databases byte for
+byte up to global route, so the flow repeats on one machine but gave another layout here than
+in the session that built T14. The databases of T15 and E3 were in a cached build that is gone, so no layout, GDS or
+view of either release exists. The figures below are those of the runs named in each column.
+
 T15 closes T14's two misses, both slews: a stage after the ECO stage (`flow/eco_resize.tcl`) finds
 on the extracted design every register clock pin over 54 ps at the typical corner and every pin
 within 10% of its slew limit at the slow or fast corner, gives each one's driver the smallest larger
@@ -130,19 +142,42 @@ Closed for release 1.1 (run E3, commit 0b01873 with the record of 111889e):
 - The route of only the changed nets, with the cause of T15's stalled ECO route found and written
   down (`runs/eco1.rst`): the clock nets' non-default-rule stubs read back from a routed database.
 
+Closed by run R1.1 and its commits (a229f25 and later):
+- The make fault: make counted `build/sums/make_THREADS.var` as an intermediate file, whose phony
+  prerequisite made the lane's floorplan look out of date with every prerequisite older. The
+  Makefile declares `.NOTINTERMEDIATE:` now, and in R1.1 every stage was made once, because it did
+  not exist (`make --debug=why`, stage by stage in `runs/r1_1.rst`).
+- `make signoff` builds and signs off release 1.1's ECO after release 1.0 and runs the own checks on
+  both top layouts; `make handoff` writes the partition and each release's top in folders of their
+  own (`build/handoff/cdr_lane`, `release_1.0`, `release_1.1`), with checked SDC and the two tops
+  compared at the ports (`flow/compare_views.py`).
+- The SRAM clock pins have an own check, `checks/sram_clock_pins.tcl`, at SS, TT and FF against
+  the macros' Liberty limit (227 ps, the libraries' `default_max_transition`), with the 60 ps bar
+  beside it, seen failing with every limit at 50 ps (`make sram_clock_pins_fails`).
+- The lane from an empty build: R1.1 repeats L11 in every figure of the table and passed sign-off
+  (26 passed; `lock` was not applicable until the lock was placed beside the clone, and then passed).
+
 Open:
+- Releases 1.0 and 1.1 can't be rebuilt, and no layout or view of either exists (see above and
+  `runs/r1_1.rst`). A clean build needs a flow change, most likely for far sinks of a `core_clk`
+  leaf (the tree stage's leaf split covers `hclk` only), which R1.1 was not to make, since it was
+  to change no layout. The next release must be handed off from the build that signs it off.
 - `tb/pending` is empty.
 - Hold at the top is +9.8 ps at FF in T15, against +18.5 ps in T14: the worst path now starts on
   an `hclk` leaf whose driver the resize stage enlarged.
-- The SRAM clock pins read up to about 70 ps of slew at TT in T14. Sign-off does not judge macro
-  clock pins, and the resize stage judges register clock pins only.
+- SRAM clock pins: on E3, before the cached build was lost, the check ran at TT only and read a
+  worst of 70.4 ps (`u_deskew_sram1.u_macro/rclk`), 13 of 24 pins over 60 ps and every pin within
+  its macro's 227 ps, so no pin is a miss. E3 was never measured at SS or FF, and the instance
+  tables have no SRAM slew rows. Sign-off does not judge macro clock pins.
 - Run T15 is not a build from an empty `build/`: it reused L10's and T14's stages by content (L10
-  and T14 were one such build, at commit 7aa297b).
-- `make eco1` was not run from an empty `build/`. E3 was made by the ECO stages' commands on release
-  1.0's cached build, and `make --trace build/eco1/6_final.gds` then found every ECO stage up to date.
-- Release 1.1's hand-off views are not written: `make handoff` writes release 1.0's. Release 1.1's
-  GDS, netlist and SPEF are `build/eco1/6_final.gds`, `6_final.v` and `6_final_slow.spef`, and its
-  ports, pins, abstract and partition views are release 1.0's.
+  and T14 were one such build, at commit 7aa297b), and R1.1 could not repeat it.
+- The ECO has never run from an empty `build/`: `make signoff` now builds it, but R1.1 stopped in
+  the top's resize stage, ahead of it. E3 was made by the ECO stages' commands on release 1.0's
+  cached build.
+- Release 1.1's hand-off views were never written, nor release 1.0's since T15: `make handoff`
+  writes both now, but R1.1 made no top to write them from. Its release 1.1 rules were checked only
+  by the commands that `make -n handoff` prints, and `flow/compare_views.py` only on the lane's
+  views.
 
 ## Building and testing
 
@@ -178,17 +213,21 @@ swaps, final and GDS stages 6 minutes after it. The sign-off runs took about 15 
 `make reports_fail` and the other `*_fails` targets show each own check failing on a bad input;
 `make eco_resize_check_fails` shows the resize stage's check failing on the ECO stage's output,
 ahead of the resize.
-`make eco1` builds release 1.1 (`mk/eco1.mk`): it brings release 1.0 up to date in a make of its
-own, applies `eco/*.patch` to a copy of the sources, synthesizes the patched RTL with release 1.0's
+`make eco1` builds release 1.1 (`mk/eco1.mk`), which `make signoff` also does after release 1.0:
+it builds release 1.0 through its prerequisites, applies `eco/*.patch` to a copy of the sources, synthesizes the patched RTL with release 1.0's
 settings, finds the changed registers and their cones (`flow/eco_cone.py`), puts them into release
 1.0's routed database (`flow/eco_logic.tcl`), routes the changed nets with every other wire held
 (`flow/eco_route.tcl`), runs release 1.0's final and GDS steps, then `signoff run
 signoff/edasich_cdr_eco1.toml` and the own checks on the ECO's layout. On E3 the ECO's stages took
 about half an hour on 15 cores, most of it in the route's two rounds.
 `make handoff` collects GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in
-`build/handoff`, the top's own abstract and timing views among them, with stand-alone SDC for each
-mode and corner (`flow/handoff_sdc.tcl`, checked by `checks/handoff_sdc.tcl`) and a SPEF named for
-each corner; `doc/integration.rst` says what they hold and where they fall short.
+`build/handoff`, the partition's in `cdr_lane/` and each release's top in `release_1.0/` and
+`release_1.1/`, with stand-alone SDC for each mode and corner (`flow/handoff_sdc.tcl`, checked by
+`checks/handoff_sdc.tcl`), a SPEF named for each corner, a comparison of the two tops at the ports
+and `MD5SUMS`; `doc/integration.rst` says what they hold and where they fall short.
+In R1.1, on 15 otherwise idle cores, the lane took 23 minutes from synthesis to its views (16 of
+them in detailed routing) and its sign-off 6 minutes; the top took 51 minutes from its floorplan to
+the end of the ECO stage (21 in detailed routing, 22 in the ECO stage).
 
 Tools the project needs: the `signoff` command (the project's sign-off), Yosys, OpenROAD and OpenSTA,
 KLayout, Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the ASAP7 platform of the
