@@ -197,7 +197,9 @@ clean clone of commit 5e485a3, with an empty HOME on an otherwise idle machine o
 the two tops' mutants and the flow to placement each in a slot from the start, the shorter steps at
 a lower priority. A clean clone of commit 2c01e60, with an empty HOME on an otherwise idle
 machine of 15 cores, passed `.ci/run` in 16.9 minutes (1,012 s); with about 12 cores of other work
-on the machine, commit 535d7bf took 22.2 minutes (`runs/eco1_bench.rst`).
+on the machine, commit 535d7bf took 22.2 minutes (`runs/eco1_bench.rst`). A clean clone of commit
+9ffb34e, on the machine of run R1.1 with an empty HOME and nothing else running but a few short
+probes of R1.1's databases, passed `.ci/run` in 11.4 minutes (683 s).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
