@@ -153,7 +153,8 @@ Closed by run R1.1 and its commits (a229f25 and later):
   compared at the ports (`flow/compare_views.py`).
 - The SRAM clock pins have an own check, `checks/sram_clock_pins.tcl`, at SS, TT and FF against
   the macros' Liberty limit (227 ps, the libraries' `default_max_transition`), with the 60 ps bar
-  beside it, seen failing with every limit at 50 ps (`make sram_clock_pins_fails`).
+  beside it. It was seen failing once with every limit at 50 ps, as `make sram_clock_pins_fails`
+  sets it, on R1.1's ECO-stage top (a probe; the target itself needs a routed top).
 - The lane from an empty build: R1.1 repeats L11 in every figure of the table and passed sign-off
   (26 passed; `lock` was not applicable until the lock was placed beside the clone, and then passed).
 
