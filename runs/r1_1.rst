@@ -182,6 +182,33 @@ top. The rules were checked only by the commands that ``make -n handoff`` prints
 and ``flow/compare_views.py`` only on the lane's views (a file against itself, slow against fast,
 and edited copies, which it reported, or refused where a line could not be parsed).
 
+A probe of the narrow fix
+=========================
+
+To see what a clean build needs beyond the far leaf, a copy of R1.1's clock tree database was
+changed by an OpenROAD session outside the flow (so no committed file makes it): every register
+of a ``core_clk`` register leaf (``clknet_leaf_*_core_clk_regs``) more than 60 um from its leaf's
+driver, along the axes, joined the nearest such leaf. It moved three registers, row 2's two
+histogram registers (121 um from their leaf, now 13 um) and ``row[1].u_fec_output.read_pointer[0]``
+(61 um, now 28 um). ``make`` then ran the top's stages after the clock tree stage at commit a229f25
+in a scratch folder, and ``signoff run signoff/edasich_cdr.toml`` (without ``--record``) checked the
+result. This is a probe of one idea on one layout, and no release.
+
+.. code-block:: text
+
+   typical corner: 4677 register clock pins, worst slew 63.1 ps, 46 over 54.0 ps
+   3 clock drivers chosen
+   typical corner after the resize: 4677 register clock pins, worst slew 54.0 ps, 0 over 60.0 ps
+   fail port_skew/func/SS/core_clk: 0.052859 ns (at most 0.0444), row[2].u_deskew.partial_high[5]$_DFF_P_/CLK at 0.4183, mean 0.3655; 1 of 452 port registers over
+   SIGNOFF FAIL edasich_cdr (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The resize stage and every stage after it then ran, and sign-off passed everything but ``clocks``:
+setup +24.6 ps and hold +8.6 ps, 280.2 mW, 4,002.1 um2 of cells and 241,750 um of wire, DRC and LVS
+clean. ``clocks`` failed on the port skew of ``core_clk``: one of the 452 port registers,
+``row[2].u_deskew.partial_high[5]``, is clocked 52.9 ps after their mean, against 44.4 ps. T15 met
+that check, so this too is a difference of the clock tree, and a clean build needs more than the
+far leaf. The ECO and the own checks were not run on the probe.
+
 What this leaves
 ================
 
@@ -193,6 +220,7 @@ What this leaves
   the register leaves of ``core_clk`` span more than the split's 60 um, most of them 65 to 80 um,
   and leaf 63 alone 143 um, so taking ``core_clk`` into the leaf split would put the registers of
   13 leaves one buffer deeper. Moving only the outlying registers to their nearest leaf is the
-  narrower fix, with the resize stage left to judge what remains.
+  narrower fix, with the resize stage left to judge what remains; the probe above shows that it
+  clears the resize stage and leaves one port-skew miss.
 - The top's flow gave different layouts on two machines from one set of inputs, so a release can
   only be handed off from the build that signed it off, and its views must be written then.

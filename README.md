@@ -162,7 +162,11 @@ Open:
 - Releases 1.0 and 1.1 can't be rebuilt, and no layout or view of either exists (see above and
   `runs/r1_1.rst`). A clean build needs a flow change, most likely for far sinks of a `core_clk`
   leaf (the tree stage's leaf split covers `hclk` only), which R1.1 was not to make, since it was
-  to change no layout. The next release must be handed off from the build that signs it off.
+  to change no layout. The next release must be handed off from the build that signs it off. A
+  probe that moved the three registers farthest from their leaves in a copy of R1.1's clock tree
+  database (outside the flow) got through the resize stage and every stage after it, and sign-off
+  then failed only `clocks`, on one `core_clk` port register 52.9 ps from the mean against 44.4 ps
+  (`runs/r1_1.rst`).
 - `tb/pending` is empty.
 - Hold at the top is +9.8 ps at FF in T15, against +18.5 ps in T14: the worst path now starts on
   an `hclk` leaf whose driver the resize stage enlarged.
