@@ -55,8 +55,8 @@ Verdicts
    ``edasich_cdr-eco1``  not run: the ECO starts from the top's final database
    ====================  =====================================================================
 
-L11's run read 27 passed. The one difference is ``lock``, which found no ``../shared/lock`` beside
-the clone when the lane's run started and so compared nothing. The lock was placed beside the clone
+L11's run read 27 passed. The one difference is ``lock``, which found no locked limits beside the
+clone when the lane's run started and so compared nothing. The lock was placed beside the clone
 during the run, and ``signoff lock`` and ``signoff run signoff/cdr_lane.toml --only lock`` then
 passed there (2 of 2 locked files unchanged).
 
