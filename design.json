@@ -67,7 +67,7 @@
       "+test=fec_stall",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=hreset",
+      "+test=hreset,bus_error",
       "+test=timeout",
       "+test=histogram",
       "+test=relock",

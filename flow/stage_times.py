@@ -9,7 +9,7 @@ import sys
 
 # Lines as the run's log has them: each of make's lines behind the time it was printed.
 UPDATE = re.compile(r"^(\d\d:\d\d:\d\d) \S+:\d+: update target '([^']+)' due to: (.*)$")
-STAGE = re.compile(r"^build/(cdr_lane|edasich_cdr|eco1)/(\d_\w+\.(?:odb|v|gds|stamp)|\w+\.(?:lib|lef))$")
+STAGE = re.compile(r"^build/(cdr_lane|edasich_cdr)/(\d_\w+\.(?:odb|v|gds|stamp)|\w+\.(?:lib|lef))$")
 
 
 def main():

@@ -1,11 +1,11 @@
 # Continuous integration
 # Each step fails the run on its own; signoff exits 0 on PARTIAL and OPEN, 1 on FAIL. CI places the
 # top against views of the placed partition (LANE_VIEWS=3_place), so it never routes.
-.PHONY: ci ci_steps side_steps test_model function_lane function_top function_eco1 flow_early early_lane early_top
+.PHONY: ci ci_steps side_steps test_model function_lane function_top flow_early early_lane early_top
 
 # Steps side by side
-# Every step writes a folder of its own. The mutants of both tops and the flow to placement each take
-# a quarter of an hour or more, so they start first, each in a slot of its own. The shorter steps
+# Every step writes a folder of its own. The top's mutants and the flow to placement each take a
+# quarter of an hour or more, so they start first, each in a slot of its own. The shorter steps
 # share the other slots at a lower priority, so that they take only the cores that the long ones
 # leave. CI_STEPS steps run at once, whatever -j the make that calls ci has.
 CI_STEPS ?= 6
@@ -13,15 +13,13 @@ SIDE_PRIORITY ?= 5
 SIGNOFF_JOBS ?= 8
 SIDE_JOBS ?= 4
 
-# The ECO's patched sources come first. They follow the RTL's checksums, as the flow does, and two
-# makes must not write those at once.
 ci:
-	status=0; $(MAKE) eco1_sources || status=1; $(MAKE) -j $(CI_STEPS) ci_steps || status=1; exit $$status
+	$(MAKE) -j $(CI_STEPS) ci_steps
 
-ci_steps: function_top function_eco1 flow_early side_steps
+ci_steps: function_top flow_early side_steps
 
 side_steps:
-	nice -n $(SIDE_PRIORITY) $(MAKE) function_lane eco1_bench eco1_bench_frozen_fails four_state four_state_fails \
+	nice -n $(SIDE_PRIORITY) $(MAKE) function_lane bus_error bus_error_fails four_state four_state_fails \
 		marker_realign marker_realign_fails histogram_clear histogram_clear_fails test_model
 
 test_model:
@@ -32,9 +30,6 @@ function_lane:
 
 function_top:
 	signoff run signoff/edasich_cdr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_edasich_cdr -j $(SIGNOFF_JOBS)
-
-function_eco1: eco1_sources
-	signoff run signoff/edasich_cdr_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 -j $(SIGNOFF_JOBS)
 
 # The flow in a make of its own
 # Its stages then follow one another in their slot. From one list of steps, make starts the later

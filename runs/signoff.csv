@@ -27,17 +27,3 @@ edasich_cdr,setup_slack_ns,0.008687
 edasich_cdr,synth_cells,16810
 edasich_cdr,timed_endpoints,28990
 edasich_cdr,wire_length_um,242447
-edasich_cdr-eco1,bench_throughput_gbps,425.079
-edasich_cdr-eco1,cell_area_um2,4014.37
-edasich_cdr-eco1,core_area_um2,95090.5
-edasich_cdr-eco1,die_area_um2,96645.1
-edasich_cdr-eco1,excepted_endpoints,4234
-edasich_cdr-eco1,exceptions,9
-edasich_cdr-eco1,hold_slack_ns,0.01059
-edasich_cdr-eco1,max_delays_ns,0.7
-edasich_cdr-eco1,period_ns,0.888
-edasich_cdr-eco1,power_mw,280.112
-edasich_cdr-eco1,setup_slack_ns,0.00854
-edasich_cdr-eco1,synth_cells,16842
-edasich_cdr-eco1,timed_endpoints,28990
-edasich_cdr-eco1,wire_length_um,244484
