@@ -140,8 +140,13 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb $(call sum,flow/pdn_top.tcl) $(TOP_DE
 build/%/2_4_scan.odb: build/%/2_3_pdn.odb $(call sum,flow/scan_swap.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
 
+# Spare-cell islands, fixed before placement and after the scan swap, so that their flops stay
+# off the chains
+build/%/2_5_spares.odb: build/%/2_4_scan.odb $(call sum,flow/spares.tcl) $(STAGE_DEPS)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/spares.tcl
+
 # Placement, with the chains stitched on the global placement
-build/%/3_1_global_place.odb: build/%/2_4_scan.odb $(call sum,flow/global_place.tcl) $(STAGE_DEPS)
+build/%/3_1_global_place.odb: build/%/2_5_spares.odb $(call sum,flow/global_place.tcl) $(STAGE_DEPS)
 	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
 
 build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb $(call sum,flow/scan_stitch.tcl flow/scan_chains_%.tcl) $(STAGE_DEPS)
@@ -281,10 +286,15 @@ check_floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
 	DESIGN=cdr_lane SETTINGS=flow/settings_cdr_lane.tcl INPUT=$(LANE)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl
 	DESIGN=edasich_cdr SETTINGS=flow/settings_edasich_cdr.tcl INPUT=$(TOP)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a wrong setting: here the placed lane against a 70% target.
+# The check must fail on a wrong setting, here the placed lane against a 70% target, and on a
+# spare flop whose clock pin is on a clock tree.
 check_floorplan_fails: $(LANE)/3_place.odb
 	sed 's/^set utilization_target .*/set utilization_target 70/' flow/settings_cdr_lane.tcl > build/wrong_settings.tcl
 	! DESIGN=cdr_lane SETTINGS=build/wrong_settings.tcl INPUT=$(LANE)/3_place.odb $(OPENROAD) flow/check_floorplan.tcl
+	INPUT=$(LANE)/3_place.odb OUTPUT=build/spare_clock_fault.odb $(OPENROAD) tests/spare_clock_fault.tcl
+	DESIGN=cdr_lane SETTINGS=flow/settings_cdr_lane.tcl INPUT=build/spare_clock_fault.odb $(OPENROAD) \
+		flow/check_floorplan.tcl | tee build/spare_clock_fault.log || true
+	grep -q '^FAIL  spare-clocks' build/spare_clock_fault.log
 
 clean_lane:
 	rm -rf $(LANE)
@@ -292,19 +302,17 @@ clean_lane:
 clean_top:
 	rm -rf $(TOP)
 
-# Sign-off of both levels and of release 1.1's ECO, and the own checks on both top layouts, from
-# whatever the build holds, with each run's figures recorded in runs/signoff.csv; run it as
-# 'make -k -j2 signoff' from a clean checkout to rebuild everything first: the partition, the top
-# (release 1.0) and the ECO on the top's routed database (release 1.1, mk/eco1.mk). The top's runs
-# need the partition's, since their levels check reads that report.
+# Sign-off of both levels and the own checks on the top's layout, from whatever the build holds,
+# with each run's figures recorded in runs/signoff.csv; run it as 'make -k -j2 signoff' from a
+# clean checkout to rebuild everything first. The top's run needs the partition's, since its
+# levels check reads that report.
 .PHONY: signoff signoff_lane signoff_top handoff
 
 # The own checks read the final layouts, so they follow the sign-off runs in a make of their own,
-# which runs whether or not a sign-off run failed; release 1.1's checks follow release 1.0's.
+# which runs whether or not a sign-off run failed.
 signoff:
-	status=0; $(MAKE) signoff_lane signoff_top signoff_eco1 || status=1; \
-	$(MAKE) reports scan_shift shift_hold four_state check_floorplan || status=1; \
-	$(MAKE) eco1_checks || status=1; exit $$status
+	status=0; $(MAKE) signoff_lane signoff_top || status=1; \
+	$(MAKE) reports scan_shift shift_hold four_state check_floorplan || status=1; exit $$status
 
 signoff_lane: $(LANE)/6_final.gds
 	signoff run signoff/cdr_lane.toml --out build/signoff/cdr_lane -j 8 --record
@@ -377,14 +385,11 @@ handoff_sdc_fails: $(LANE)/handoff/func_slow.sdc
 		$(OPENROAD) checks/handoff_sdc.tcl > $(LANE)/handoff/wrong_func_slow.log
 	grep -E '^FAIL +(setup|hold) +(group|port)' $(LANE)/handoff/wrong_func_slow.log
 
-# Each release's files for the chip, its SDC and SPEF named for their mode and corner
-# The partition's files serve both releases, since release 1.1 changes only the top, whose files
-# mk/eco1.mk adds to handoff_files. They are made in a make of their own, HANDOFF_JOBS at a time.
-# The folder is cleared first, so that no SDC of an earlier hand-off, which sourced the sign-off
-# helper, stays beside the new ones.
+# The release's files for the chip, its SDC and SPEF named for their mode and corner, made in a
+# make of their own, HANDOFF_JOBS at a time. The folder is cleared first, so that no SDC of an
+# earlier hand-off, which sourced the sign-off helper, stays beside the new ones.
 HANDOFF_JOBS ?= 4
-HANDOFF_RELEASES := 1.0 1.1
-handoff_top_of = $(if $(filter 1.0,$(1)),$(TOP),$(ECO1))
+RELEASE := 2.0
 handoff_top_files = $(1)/6_final.gds $(1)/edasich_cdr.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/edasich_cdr_$(corner).lib) $(call handoff_sdc_of,$(1)) $(call handoff_spef_of,$(1))
 
@@ -395,17 +400,16 @@ handoff_files: $(LANE)/6_final.gds views $(call handoff_sdc_of,$(LANE)) $(call h
 handoff:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff_files
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cdr_lane
-	cp $(LANE)/6_final.gds $(HANDOFF)/cdr_lane/cdr_lane.gds
-	cp $(LANE)/6_final.v $(HANDOFF)/cdr_lane/cdr_lane.v
-	cp $(LANE)/cdr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/cdr_lane_$(corner).lib) $(HANDOFF)/cdr_lane/
-	$(call handoff_copy,$(LANE),$(HANDOFF)/cdr_lane,cdr_lane)
-	$(foreach release,$(HANDOFF_RELEASES),$(call handoff_top_copy,$(call handoff_top_of,$(release)),$(HANDOFF)/release_$(release)/edasich_cdr))
-	python3 flow/compare_views.py --old-lef $(HANDOFF)/release_1.0/edasich_cdr/edasich_cdr.lef \
-		--new-lef $(HANDOFF)/release_1.1/edasich_cdr/edasich_cdr.lef \
-		$(foreach corner,$(HANDOFF_CORNERS),--old-lib $(HANDOFF)/release_1.0/edasich_cdr/edasich_cdr_$(corner).lib \
-			--new-lib $(HANDOFF)/release_1.1/edasich_cdr/edasich_cdr_$(corner).lib) \
-		--output $(HANDOFF)/release_1.1/ports_against_1.0.txt
+	mkdir -p $(HANDOFF)/release_$(RELEASE)/cdr_lane
+	cp $(LANE)/6_final.gds $(HANDOFF)/release_$(RELEASE)/cdr_lane/cdr_lane.gds
+	cp $(LANE)/6_final.v $(HANDOFF)/release_$(RELEASE)/cdr_lane/cdr_lane.v
+	cp $(LANE)/cdr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/cdr_lane_$(corner).lib) $(HANDOFF)/release_$(RELEASE)/cdr_lane/
+	$(call handoff_copy,$(LANE),$(HANDOFF)/release_$(RELEASE)/cdr_lane,cdr_lane)
+	$(call handoff_top_copy,$(TOP),$(HANDOFF)/release_$(RELEASE)/edasich_cdr)
+	INPUT=$(LANE)/6_final.odb OUTPUT=$(HANDOFF)/release_$(RELEASE)/cdr_lane/cdr_lane_spares.csv \
+		$(OPENROAD) flow/spare_list.tcl
+	INPUT=$(TOP)/6_final.odb OUTPUT=$(HANDOFF)/release_$(RELEASE)/edasich_cdr/edasich_cdr_spares.csv \
+		$(OPENROAD) flow/spare_list.tcl
 	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
 
 # A level's SPEF and SDC of every corner and mode, renamed for the chip

@@ -137,17 +137,26 @@ check macro-orientation [expr {[llength $wrong] == 0}] \
 
 # Scan cells
 # Every register is a scan cell with its scan input connected and its enable on scan_en, except
-# the synchronizer stages and the reset synchronizers' DFFASRHQNx1, which stay out of the chains.
+# the synchronizer stages, the reset synchronizers' DFFASRHQNx1 and the spare flops, which stay
+# out of the chains. A spare flop's clock pin must be tied, not on a clock tree.
 # The chains themselves are traced and shifted by the scan shift simulation.
 set scan_flops 0
 set synchronizer_flops 0
 set reset_flops 0
+set spare_flops 0
 set plain {}
 set unstitched {}
+set clocked_spares {}
 set scan_enable [$block findNet scan_en]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match DFFASRHQN* $name]} {
+    if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} $name]} {
+        incr spare_flops
+        set clock_net [[$inst findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || ![string match spare_*_tie_net_* [$clock_net getName]]} {
+            lappend clocked_spares [$inst getName]
+        }
+    } elseif {[string match DFFASRHQN* $name]} {
         incr reset_flops
     } elseif {[string match SDF* $name]} {
         incr scan_flops
@@ -165,7 +174,9 @@ foreach inst [$block getInsts] {
     }
 }
 check scan-cells [expr {[llength $plain] == 0}] \
-    [string trim "$scan_flops scan cells, $synchronizer_flops synchronizer stages, $reset_flops in reset synchronizers, [llength $plain] plain registers [lrange $plain 0 4]"]
+    [string trim "$scan_flops scan cells, $synchronizer_flops synchronizer stages, $reset_flops in reset synchronizers, $spare_flops spare flops, [llength $plain] plain registers [lrange $plain 0 4]"]
+check spare-clocks [expr {[llength $clocked_spares] == 0}] \
+    [string trim "[expr {$spare_flops - [llength $clocked_spares]}] of $spare_flops spare flops with a tied clock pin [lrange $clocked_spares 0 4]"]
 check scan-stitched [expr {[llength $unstitched] == 0 && $scan_flops > 0}] \
     [string trim "[expr {$scan_flops - [llength $unstitched]}] of $scan_flops scan cells with scan input and enable connected [lrange $unstitched 0 4]"]
 

@@ -161,6 +161,50 @@ proc split_spread_leaves {clocks leaf_span group_span buffer_cell} {
     puts "$count leaf split buffers"
 }
 
+# Far registers
+# Sink clustering can leave a register far from its leaf driver: in run R1.1 two row-2 histogram
+# registers hung on a row-0 leaf 114 um away and read 100 ps of clock slew at TT, beyond what any
+# driver size mends. A register further than reach from its leaf driver moves to the nearest leaf
+# of the same ungated tree, which keeps its clock and enable.
+proc rejoin_far_registers {clocks reach} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach clock $clocks {
+        set port_net [[$block findBTerm [get_name [get_property [get_clocks $clock] sources]]] getNet]
+        set drivers {}
+        foreach net [leaf_nets $port_net] {
+            lassign [[$net getFirstOutput] getAvgXY] found x y
+            lappend drivers [list $net $x $y]
+        }
+        foreach entry $drivers {
+            lassign $entry net driver_x driver_y
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
+                lassign [$iterm getAvgXY] found x y
+                set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+                if {$distance <= $reach} continue
+                set best $net
+                set best_distance $distance
+                foreach other $drivers {
+                    lassign $other other_net other_x other_y
+                    set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / 1000.0}]
+                    if {$other_distance < $best_distance} {
+                        set best $other_net
+                        set best_distance $other_distance
+                    }
+                }
+                if {$best eq $net} continue
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+                puts [format "%s: %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] \
+                    $distance [$net getName] [$best getName] $best_distance]
+            }
+        }
+    }
+    puts "$moved far registers moved to a nearer leaf"
+}
+
 # Clock gate balance
 # The tree builder drives the clock gates from a tree of their own, and the registers behind
 # a gate came out about 35 ps ahead of the ungated ones. Buffers ahead of each gate's clock

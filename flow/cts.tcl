@@ -31,6 +31,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {[info exists clock_rejoin_clocks]} {
+    rejoin_far_registers $clock_rejoin_clocks $clock_rejoin_reach
+    estimate_parasitics -placement
+}
+
 # Leaves of sparse clocks that reach beyond the tree's cluster diameter are split.
 if {[info exists clock_split_clocks]} {
     split_spread_leaves $clock_split_clocks $clock_leaf_span $clock_group_span $clock_split_buffer

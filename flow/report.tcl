@@ -7,7 +7,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Cells by kind
-set counts [dict create cells 0 buffers 0 inverters 0 ties 0 taps 0 flops 0 slvt 0 macros 0]
+set counts [dict create cells 0 buffers 0 inverters 0 ties 0 taps 0 flops 0 slvt 0 macros 0 spares 0]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -23,6 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     dict incr counts cells
+    if {[string match spare_* [$inst getName]]} {
+        dict incr counts spares
+    }
     switch -glob $name {
         BUF* - HB* { dict incr counts buffers }
         INV* { dict incr counts inverters }
@@ -60,6 +63,7 @@ foreach line [list \
     "flops [dict get $counts flops]" \
     "taps [dict get $counts taps]" \
     "macros [dict get $counts macros]" \
+    "spares [dict get $counts spares]" \
     [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]] {
     puts $line
     puts $summary $line

@@ -33,7 +33,7 @@ proc clock_port {net} {
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match SDF* $master]} continue
+    if {![string match SDF* $master] || [string match spare_* [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     set edge [expr {[string match SDFL* $master] ? "fall" : "rise"}]
     lassign [$inst getLocation] x y

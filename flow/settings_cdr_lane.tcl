@@ -19,6 +19,20 @@ set strap_pitch 4.32
 set strap_offset 1.08
 set strap_width 0.288
 
+# Spare cells
+# Islands stand in from the east edge at the depth where run L11 placed the units they serve: the
+# loop filter and registers about 22 um in, the marker aligner 15 and the elastic buffer 8.
+set spare_kits {
+    lane {INVx2 3 NAND2x1 3 NOR2x1 3 NAND3x1 1 AND2x2 1 OR2x2 1 AO21x1 2 AOI21x1 2 OAI21x1 2 AOI22x1 1
+          XOR2x1 2 BUFx4f 2 SDFHx1 3 TIEHIx1 1}
+}
+set spare_control_inset 22
+set spare_marker_inset 15
+set spare_core_inset 8
+set spare_tie_fanout 12
+set spare_island_width 5.4
+set spare_island_reach 4
+
 # Placement
 set place_density 0.66
 

@@ -39,6 +39,21 @@ set column_m9_width 3.6
 set sram_strap_offset 1.924
 set sram_grid_halo 0.27
 
+# Spare cells
+# The north kit carries a fix of the size of release 1.1's cone; the row kit a small control fix.
+set spare_kits {
+    north {INVx2 4 NAND2x1 5 NOR2x1 5 NAND3x1 1 AND2x2 2 OR2x2 1 AO21x1 3 AOI21x1 2 OAI21x1 2 AOI22x1 1
+           OA21x2 1 OR4x1 3 XOR2x1 1 BUFx4f 3 BUFx6f 5 BUFx12f 1 SDFHx1 2 TIEHIx1 1}
+    ports {INVx2 2 NAND2x1 2 NOR2x1 2 BUFx4f 2 BUFx6f 4 BUFx12f 1 TIEHIx1 1}
+    row {INVx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 XOR2x1 1
+         BUFx4f 2 SDFHx1 2 TIEHIx1 1}
+}
+set spare_tie_fanout 12
+set spare_island_width 5.4
+set spare_island_reach 4
+# Row islands sit just above their deskew SRAM, clear of its halo.
+set spare_row_offset 3.5
+
 # Placement
 set place_density 0.55
 # The partitions' scan enables take a branch of scan_en of their own.
@@ -58,6 +73,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 # hclk's 432 registers are sparse along the deskew strip, where the tree's leaves reached 190 um.
 set clock_split_clocks {hclk}
+# core_clk registers further than this from their leaf driver move to the nearest leaf.
+set clock_rejoin_clocks {core_clk}
+set clock_rejoin_reach 60
 set clock_leaf_span 60
 set clock_group_span 40
 set clock_split_buffer BUFx4_ASAP7_75t_L

@@ -316,7 +316,8 @@ class Design:
         module = self.modules[module_name]
         for name, (master, _) in module.instances.items():
             kind = self.kind(master)
-            if kind == 'scan_flop':
+            # Spare flops are scan cells kept off the chains until a fix uses one.
+            if kind == 'scan_flop' and not name.startswith('spare_'):
                 yield prefix + name
             elif kind == 'module':
                 yield from self.scan_flops(master, f'{prefix}{name}/')

@@ -5,7 +5,7 @@ source $::env(SHIFT_SDC)
 set block [ord::get_db_block]
 set names {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend names [$inst getName]/SI
     }
 }
