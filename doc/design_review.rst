@@ -170,3 +170,104 @@ covers it. Bench runs are named by bench and ``+test`` argument.
      - While locked a check accepts up to ``tolerance`` wrong bits (default 3), and acquisition stays
        exact.
      - ``cdr_lane_tb +test=marker_errors``
+
+
+Spare-cell plan
+===============
+
+Before the layout of release 2.0, the spare-cell plan of the specification (section "Spare cells")
+was given with the statement of work, and nothing else, to a reviewer new to the block, who tried to
+break it. S1 to S12 are the findings, most serious first, with what the plan now does and the run or
+check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Plain spare flops have neither scan input nor reset, so a fix that uses one adds a register
+       that no chain reaches.
+     - serious
+     - The spare flops are ``SDFHx1`` scan cells with every input tied, so a fix can stitch one into
+       a chain by metal. Like every scan cell in ASAP7 it has no reset, so a fix clears it through
+       its ``D`` logic, which the lane's sizing case counts.
+     - own floorplan check ``scan-cells`` and ``spare-clocks`` on L13 and T16, own scan shift
+       simulation of all chains (``make scan_shift``), which leaves the spares out by name. A fix
+       that stitches a spare is for the release that uses one.
+   * - S2
+     - Joining a spare flop to a leaf loads the leaf's other registers, and TT is not the only
+       corner that limits it.
+     - moderate
+     - The specification's ECO rule takes the nearest ungated leaf within 60 um with fewer than 22
+       sinks, and the ECO's run is signed off at every corner, clock slew at TT and skew and timing
+       at SS and FF.
+     - not run: no ECO uses a spare in this release. The leaves within reach of each island are
+       counted on T16 (``runs/r2_0.rst``).
+   * - S3
+     - The lane's islands might not sit at the units they serve, and a loop-filter fix could cross
+       the partition.
+     - moderate
+     - The loop filter's registers are placed at the partition's north-east (specification,
+       Floorplan and clocking), beside the control island. The islands' places are measured against
+       the units' registers on the new placement.
+     - distances of each island to its unit's registers on L13 (``runs/r2_0.rst``)
+   * - S4
+     - The count arithmetic of the first plan was off (22 buffers, not 20), ``OR4x1`` had no margin
+       and the buffers of release 1.1's port nets had no island near the north edge.
+     - moderate
+     - Counts recomputed from the kits, a third ``OR4x1`` in each north kit, a NAND3 and an AOI22,
+       and a ``ports`` island where the AHB inputs turn south into the bridge strip.
+     - spare counts by type in every stage summary of T16 and the specification's tables. A replay
+       of release 1.1's cone onto the spares was not run.
+   * - S5
+     - Flops with a tied clock could count as unclocked registers in timing and sign-off's clock
+       checks.
+     - moderate
+     - None needed if sign-off accepts them; otherwise a constraint.
+     - sign-off ``clocks``, ``constrained`` and ``crossings`` of L13 and T16
+   * - S6
+     - A fix that adds a crossing cannot be made of spare flops alone, since sign-off's crossing
+       check looks for the RTL's synchronizer wrapper.
+     - minor
+     - Stated in the specification: such a fix needs the crossing in the RTL.
+     - not covered by a run
+   * - S7
+     - The mix had no constant 1, no complex gate for a multiplexer and no delay cell.
+     - moderate
+     - A ``TIEHIx1`` in every island, an ``AOI22x1`` in every north, row and lane kit and a
+       ``NAND3x1`` in the north and lane kits. A hold fix uses a spare buffer's delay.
+     - the kits in the specification and the counts of T16 and L13
+   * - S8
+     - RVT tie cells bring a third threshold beside the LVT logic, and tie nets of 12 loads could
+       break a fanout limit.
+     - minor
+     - The layouts already mix LVT and SLVT cells. Neither Liberty nor the SDC limits fanout.
+     - sign-off ``drc``, ``lvs`` and ``electrical`` of L13 and T16
+   * - S9
+     - Spare flops without ``dont_touch`` could be removed without notice.
+     - moderate
+     - Every stage summary counts the spares.
+     - ``spares`` in the stage summaries of L13 and T16, 99 and 492 from the spare stage to the
+       final database
+   * - S10
+     - Islands packed into every free site in crowded places leave little access for a later
+       reroute, and fixed cells can push port registers out.
+     - minor
+     - Islands are 5.4 um wide and sit beside, not on, the port registers.
+     - global-route overflow, port skew and the Gray buses of L13 and T16. Routing into an island was
+       not tried.
+   * - S11
+     - The spares could take the lane over its utilization limit.
+     - moderate
+     - The spares add 0.15 point to the lane.
+     - own floorplan check on L13 (58% within 2 points)
+   * - S12
+     - Integration would expect a list of spares in the hand-off.
+     - minor
+     - ``make handoff`` writes the list of spares of each level with type, place and tie net.
+     - ``make handoff``

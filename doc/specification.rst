@@ -519,11 +519,8 @@ The address-phase decode in ``ahb_slave`` sends them to its error state, so no r
 sees them.
 
 Release 1.0 differs from this in those two cases only: it answers OKAY, reads 0 and ignores the
-write, as the top registers' default decode does. Release 1.0 is still what ``make signoff`` builds.
-Release 1.1 (``make eco1``) is the same routed layout with the slave's new decode added as a
-functional ECO: the six ``ahb_slave`` registers whose next state changed (``state`` bits 0 and 3,
-``hreadyout``, ``hresp``, ``plain_read``, ``plain_write``) take new next-state logic, and nothing
-else in the block changes.
+write, as the top registers' default decode does. Release 1.1 added the new decode to release 1.0's
+routed layout as a functional ECO, and from release 2.0 on it is part of the RTL.
 
 Each row's ``hclk`` side of every crossing sits in its ``lane_bridge``, beside the row: the lane
 register handshake, the histogram read and clear handshakes, the freeze bit and the watch on
@@ -921,6 +918,152 @@ rows offset by 25 um from the VDD rows: 55 VDD and 60 VSS bumps on the 177.6 x 5
 Each bump feeds its strap at the pad's centre and 6 um above and below it. ``flow/bumps.tcl`` writes
 these points from the top's grid into ``signoff/edasich_cdr_bumps.toml``, which the top's sign-off
 configuration includes. The partition is fed at its M6 pins.
+
+Spare cells
+-----------
+
+Release 2.0 is the base of the next tape-out, so each level carries islands of unused cells that a
+later fix can wire up by changing metal and vias only (release 2.1 and on). The islands are placed
+and fixed after the scan swap and before global placement (``flow/spares.tcl``), so the placer, the
+tree builder and repair all work around them.
+
+Sizing
+~~~~~~
+
+The top's sizing case is release 1.1's AHB fix, the largest change the block has needed. Its cone was
+35 logic cells (5 ``NOR2x1``, 5 ``AO21x1``, 4 ``OR4x1``, 3 each of ``NAND2x1``, ``INVx1`` and
+``AND2x2``, and 12 others) plus 19 buffers (13 ``BUFx6f``, 5 ``BUFx4f``, one ``BUFx16f``) on the nets
+from the north-edge ports. The two islands at the AHB slave and the top registers hold 62 logic cells
+between them, and with the island where the AHB inputs enter the bridge strip, 25 buffers. Each typed
+cell of the cone has a spare of its type, the ``INVx1`` taking an ``INVx2``. That leaves 39 logic
+cells (7 NAND2, 5 NOR2, 5 INV, 4 AOI21, 4 OAI21 and 14 others) for the 12 untyped ones, so each of
+them may take three, as a multiplexer from an AOI22 and two inverters does. Of the buffers, 13 of the
+14 ``BUFx6f`` and 5 of the 8 ``BUFx4f`` are needed, and the ``BUFx16f`` maps onto a ``BUFx12f``. The
+rest of the top gets a small kit wherever control logic sits, sized for a fix of a counter bit or a
+changed condition: two flops, a dozen gates and two buffers.
+
+In the lane most cells are the FFE and filter datapath, which a metal fix cannot usefully reach. A
+likely control fix is in the marker aligner, for example a lock that needs two missing markers in a
+row before it drops. That is a 2-bit count of two flops with a synchronous clear, about eight gates
+(XOR2, AND2, NOR2, two INV and three AO21 or AOI21) and a buffer, so each of the lane's three islands
+holds three flops, 22 gates and two buffers. The same kit covers a changed loop-filter freeze
+condition or a register-block decode.
+
+.. list-table:: Spare kits
+   :header-rows: 1
+   :widths: 15 75 10
+
+   * - kit
+     - cells
+     - total
+   * - north (top)
+     - 4 INVx2, 5 NAND2x1, 5 NOR2x1, 1 NAND3x1, 2 AND2x2, 1 OR2x2, 3 AO21x1, 2 AOI21x1, 2 OAI21x1,
+       1 AOI22x1, 1 OA21x2, 3 OR4x1, 1 XOR2x1, 3 BUFx4f, 5 BUFx6f, 1 BUFx12f, 2 SDFHx1, 1 TIEHIx1
+     - 43
+   * - ports (top)
+     - 2 INVx2, 2 NAND2x1, 2 NOR2x1, 2 BUFx4f, 4 BUFx6f, 1 BUFx12f, 1 TIEHIx1
+     - 14
+   * - row (top)
+     - 2 INVx2, 2 NAND2x1, 2 NOR2x1, 1 AND2x2, 1 OR2x2, 1 AO21x1, 1 AOI21x1, 1 OAI21x1, 1 AOI22x1,
+       1 XOR2x1, 2 BUFx4f, 2 SDFHx1, 1 TIEHIx1
+     - 18
+   * - lane
+     - 3 INVx2, 3 NAND2x1, 3 NOR2x1, 1 NAND3x1, 1 AND2x2, 1 OR2x2, 2 AO21x1, 2 AOI21x1, 2 OAI21x1,
+       1 AOI22x1, 2 XOR2x1, 2 BUFx4f, 3 SDFHx1, 1 TIEHIx1
+     - 27
+
+The logic cells are LVT, like the logic around them. The flops are scan cells (``SDFHx1``, whose
+output is ``QN``), so a fix that uses one can also stitch it into a chain by metal. Each island adds
+one ``TIELOx1`` for every 12 spare inputs, and a ``TIEHIx1`` gives a fix its constant 1.
+
+Placement
+~~~~~~~~~
+
+Each island sits at the logic that it serves. ``flow/spares.tcl`` finds the partitions, SRAMs and
+ports of the floorplan by query and takes the island's target from them. From there it fills the
+free sites of the nearest rows over a width of 5.4 um, around taps, macros and their halos. The
+places below match where run R1.1 put each unit's registers.
+
+.. table:: Spare islands
+
+   ==================  =======  ==========================================================  =====
+   island              kit      target                                                      cells
+   ==================  =======  ==========================================================  =====
+   ``ahb``             north    bridge strip, in the channel between partitions 5 and 6       51
+   ``registers``       north    bridge strip, in the channel between partitions 4 and 5       51
+   ``ports``           ports    bridge strip, in the north band, where the AHB inputs turn    16
+                                south from the north edge
+   ``deskew_control``  row      deskew SRAM column, at the height of ``fec_ready``            22
+   ``row0`` to         row      deskew SRAM column, 3.5 um above the row's deskew SRAM,       22
+   ``row7``                     between its bridge, deskew row and histogram control          each
+   ``fec0`` to         row      row logic east of the histogram SRAMs, at the mean height      22
+   ``fec7``                     of the row's 48 ``fec_data`` pins                             each
+   ``control``         lane     22 um in from the east edge, at the ``reg_wdata`` pins         33
+                                (loop filter and register block)
+   ``marker``          lane     15 um in from the east edge, at ``rx_marker``                 33
+                                (marker aligner)
+   ``core``            lane     8 um in from the east edge, at the ``rx_data`` pins            33
+                                (elastic buffer and core-side word)
+   ==================  =======  ==========================================================  =====
+
+.. table:: Spare cells by type
+
+   =============  ====  =================  ================
+   type           top   in each partition  in the eight
+   =============  ====  =================  ================
+   INVx2          44    9                  72
+   NAND2x1        46    9                  72
+   NOR2x1         46    9                  72
+   NAND3x1        2     3                  24
+   AND2x2         21    3                  24
+   OR2x2          19    3                  24
+   AO21x1         23    6                  48
+   AOI21x1        21    6                  48
+   OAI21x1        21    6                  48
+   AOI22x1        19    3                  24
+   OA21x2         2     0                  0
+   OR4x1          6     0                  0
+   XOR2x1         19    6                  48
+   BUFx4f         42    6                  48
+   BUFx6f         14    0                  0
+   BUFx12f        3     0                  0
+   SDFHx1         38    9                  72
+   TIEHIx1 (RVT)  20    3                  24
+   TIELOx1 (RVT)  86    18                 144
+   total          492   99                 792
+   =============  ====  =================  ================
+
+The top's 492 spare cells are 2.9% of its 16,810 cells at synthesis and 54.5 um2, 1.4% of its cell
+area. The lane's 99 are 0.4% of its 26,824 cells and 11.4 um2, which adds 0.15 point to its
+utilization.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied low, through up to 12 inputs on one ``TIELOx1`` of the island, and every
+output is left open. The ties are RVT cells because the resize stage's tie repair gives each LVT tie
+load its own cell, which would scatter the islands' ties. A spare flop's ``D``, ``SI``, ``SE`` and
+``CLK`` are tied like any input, so it loads no clock tree. The flops are added after the scan swap
+and the chain stitch passes over them, so they stay off the chains. The supplies are connected
+before anything is marked, since ``global_connect`` skips ``dont_touch`` cells. Spare gates, buffers,
+ties and tie nets are then ``dont_touch``, so repair neither sizes nor removes them. The flops are
+left free of it, since the tree builder stops on a ``dont_touch`` flop (ODB-0370). They have no
+output load and no clock, so no repair step has reason to touch them, and every stage's summary
+counts the spares so that a loss would show.
+
+A fix in the partition changes the one lane layout that the top places eight times, so it reaches
+every lane alike. A fix that adds a crossing between clocks needs the synchronizer cell pattern of
+the RTL (two flops named as stages), which two spare flops can give, but the crossing must also be
+in the RTL so that sign-off's ``crossings`` check finds its wrapper.
+
+A later ECO joins a spare flop to a clock by moving its ``CLK`` from the tie to the nearest ungated
+leaf net of the wanted clock, as the clock tree stage does for far registers, within 60 um of the
+leaf driver and on a leaf with fewer than 22 sinks. A register that must sit behind a clock gate
+joins that gate's leaf. The ECO's own checks then measure the new pin's clock slew at TT against
+60 ps and its arrival against the leaf's registers, and sign-off's ``clocks`` check judges port
+registers' skew. Where the nearest leaf is full or too far, a spare ``BUFx4f`` of the island
+becomes a local clock buffer on that leaf, at the cost of one buffer of insertion, which hold
+and the flop's paths must allow for.
 
 
 Sizes and margins
