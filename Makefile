@@ -395,7 +395,11 @@ handoff_top_files = $(1)/6_final.gds $(1)/edasich_cdr.lef \
 
 .PHONY: handoff_files
 handoff_files: $(LANE)/6_final.gds views $(call handoff_sdc_of,$(LANE)) $(call handoff_spef_of,$(LANE)) \
-		$(call handoff_top_files,$(TOP))
+		$(call handoff_top_files,$(TOP)) $(LANE)/spares.csv $(TOP)/spares.csv
+
+# Each level's spare cells, with type, place and tie nets
+build/%/spares.csv: build/%/6_final.odb $(call sum,flow/spare_list.tcl)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/spare_list.tcl
 
 handoff:
 	$(MAKE) -j $(HANDOFF_JOBS) handoff_files
@@ -406,10 +410,8 @@ handoff:
 	cp $(LANE)/cdr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE)/cdr_lane_$(corner).lib) $(HANDOFF)/release_$(RELEASE)/cdr_lane/
 	$(call handoff_copy,$(LANE),$(HANDOFF)/release_$(RELEASE)/cdr_lane,cdr_lane)
 	$(call handoff_top_copy,$(TOP),$(HANDOFF)/release_$(RELEASE)/edasich_cdr)
-	INPUT=$(LANE)/6_final.odb OUTPUT=$(HANDOFF)/release_$(RELEASE)/cdr_lane/cdr_lane_spares.csv \
-		$(OPENROAD) flow/spare_list.tcl
-	INPUT=$(TOP)/6_final.odb OUTPUT=$(HANDOFF)/release_$(RELEASE)/edasich_cdr/edasich_cdr_spares.csv \
-		$(OPENROAD) flow/spare_list.tcl
+	cp $(LANE)/spares.csv $(HANDOFF)/release_$(RELEASE)/cdr_lane/cdr_lane_spares.csv
+	cp $(TOP)/spares.csv $(HANDOFF)/release_$(RELEASE)/edasich_cdr/edasich_cdr_spares.csv
 	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
 
 # A level's SPEF and SDC of every corner and mode, renamed for the chip
@@ -430,12 +432,13 @@ $(call handoff_copy,$(1),$(2),edasich_cdr)
 
 endef
 
-# Layout pictures in doc/images, drawn by KLayout from the final GDS of each level
+# Layout pictures in doc/images, drawn by KLayout from the final GDS of each level, with the
+# spare islands outlined
 .PHONY: pictures
-pictures: $(LANE)/6_final.gds $(TOP)/6_final.gds
-	klayout -zz -r flow/gds_picture.py -rd gds=$(LANE)/6_final.gds \
+pictures: $(LANE)/6_final.gds $(TOP)/6_final.gds $(LANE)/spares.csv $(TOP)/spares.csv
+	klayout -zz -r flow/gds_picture.py -rd gds=$(LANE)/6_final.gds -rd spares=$(LANE)/spares.csv -rd margin=1.5 \
 		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/cdr_lane_routed.png -rd height=400
-	klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds \
+	klayout -zz -r flow/gds_picture.py -rd gds=$(TOP)/6_final.gds -rd spares=$(TOP)/spares.csv -rd margin=3 \
 		-rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/images/edasich_cdr_routed.png -rd height=900
 
 # Own checks and reports
