@@ -228,8 +228,8 @@ check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_
      - Flops with a tied clock could count as unclocked registers in timing and sign-off's clock
        checks.
      - moderate
-     - None needed if sign-off accepts them; otherwise a constraint.
-     - sign-off ``clocks``, ``constrained`` and ``crossings`` of L13 and T16
+     - None needed: sign-off counts no tied clock pin as a clock pin and passes both levels.
+     - sign-off ``clocks``, ``constrained`` and ``crossings`` of L13 and T16, all passed
    * - S6
      - A fix that adds a crossing cannot be made of spare flops alone, since sign-off's crossing
        check looks for the RTL's synchronizer wrapper.
@@ -265,7 +265,8 @@ check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_
      - The spares could take the lane over its utilization limit.
      - moderate
      - The spares add 0.15 point to the lane.
-     - own floorplan check on L13 (58% within 2 points)
+     - own floorplan check on L13 (56.9% placed) and own figures (58.7% routed), both within
+       58 +- 2
    * - S12
      - Integration would expect a list of spares in the hand-off.
      - minor

@@ -10,41 +10,44 @@ made them (see ``runs/``).
 Releases
 ========
 
-Release 1.0 (commit b43f8ed) is the block as first signed off. Release 1.1 (commit 111889e) changes
-the AHB slave's answer in two cases: a transfer to an address that maps to nothing and a write to a
-read-only top register get the two-cycle ERROR, where release 1.0 answers OKAY (interface document,
-section "Changes from release 1.0"). Software that sweeps the block's address window must allow for
-the ERROR response on release 1.1. ``make signoff`` builds and signs off both. Note that no
-layout or view of either release exists at present: the build that made them is gone, and run
-R1.1 (``runs/r1_1.rst``) made a different top from the same inputs, which stopped in its resize
-stage, so neither release's views have been handed off.
+.. table:: Releases
 
-Release 1.1 is a functional ECO on release 1.0's routed top (``mk/eco1.mk``, run record
-``runs/eco1.rst``). The new next-state logic of six ``ahb_slave`` registers sits in free sites beside
-the slave, and only the nets whose pins changed were routed again. The partitions, their views, the
-ports and pins, the power grid, the SRAMs, the clock trees and the scan chains are release 1.0's, so
-a floorplan, supply and scan setup made for release 1.0 serve release 1.1 unchanged.
+   =======  ========  =============================================================================
+   release  commit    content
+   =======  ========  =============================================================================
+   1.0      b43f8ed   the block as first signed off (runs L11 and T15)
+   1.1      111889e   release 1.0's routed top with a functional ECO in the AHB slave (run E3)
+   2.0      5ff0b28   the AHB change of release 1.1 in the RTL, spare-cell islands at both levels,
+                      both levels implemented again (runs L13 and T16)
+   =======  ========  =============================================================================
+
+Release 1.1 changes the AHB slave's answer in two cases: a transfer to an address that maps to
+nothing and a write to a read-only top register get the two-cycle ERROR, where release 1.0 answers
+OKAY (interface document, section "Changes from release 1.0"). Software that sweeps the block's
+address window must allow for the ERROR response on release 1.1 and later. Release 2.0 keeps
+release 1.0's outline, pins and pin order, partitions and power grid, so a floorplan and supply
+made for release 1.0 serve it. Its cells, clock trees and scan chains are new, and its timing views,
+SPEF and netlist replace release 1.0's.
+
+Releases 1.0 and 1.1 build from their own commits, but no layout or view of either exists now: the
+build that made them is gone, and run R1.1 (``runs/r1_1.rst``) made a different top from the same
+inputs, which stopped in its resize stage. Release 2.0 is handed off from the build that signed it
+off.
+
+Spare cells
+===========
+
+Release 2.0 carries islands of spare cells at both levels for metal-only fixes (specification,
+section "Spare cells"). ``make handoff`` lists them in ``edasich_cdr_spares.csv`` and
+``cdr_lane_spares.csv`` with type, place and tie nets. A fix in the partition changes the one lane
+layout, so it reaches all eight lanes alike. The spares draw leakage only, and are counted in the
+power figures of the sign-off runs.
 
 Hand-off views
 ==============
 
-``make handoff`` collects each release's files in a folder of its own under ``build/handoff``. The
-partition's files serve both releases, since release 1.1 changes only the top.
-
-.. table:: Hand-off folders
-
-   =====================================  ====================================================
-   folder                                 contents
-   =====================================  ====================================================
-   ``cdr_lane/``                          the partition, placed eight times in both releases
-   ``release_1.0/edasich_cdr/``           the top of release 1.0, from ``build/edasich_cdr``
-   ``release_1.1/edasich_cdr/``           the top of release 1.1, from ``build/eco1``
-   ``release_1.1/ports_against_1.0.txt``  release 1.1's top against release 1.0's at the ports
-   ``MD5SUMS``                            a checksum of every file above
-   =====================================  ====================================================
-
-Each top folder holds the same file names, so a chip flow takes one release or the other by its
-folder alone.
+``make handoff`` collects release 2.0's files in ``build/handoff/release_2.0``, the partition's in
+``cdr_lane/`` and the top's in ``edasich_cdr/``, with ``MD5SUMS`` beside them.
 
 .. table:: Hand-off views
 
@@ -97,32 +100,33 @@ Clocks
 each ``laneN_clk`` (903 ps) on the west edge beside its partition. They are asynchronous to each
 other. The port budgets count from each clock's mean arrival at its registers, so a chip clock tree
 that balances the block against its neighbours must allow for the block's own insertion, given below
-from the block's clock pin to its registers (own clock-tree check, run T15, extracted).
+from the block's clock pin to its registers (own clock-tree check, run T16, extracted). The
+``core_clk`` spread at the slow corner is 101.5 ps, 1.5 ps over the statement's 100 ps.
 
-.. table:: Clock insertion of the block (T15)
+.. table:: Clock insertion of the block (T16)
 
    ===========================  ================  ==========================  ==========================
    clock                        sinks             slow, min and max (ps)      fast, min and max (ps)
    ===========================  ================  ==========================  ==========================
-   ``core_clk``, every sink     4,333             326.9, 420.3                198.1, 266.3
-   ``core_clk`` in ``u_lane0``  85                351.3, 354.9                213.6, 217.4
-   ``core_clk`` in ``u_lane1``  85                371.8, 375.4                228.8, 232.6
-   ``core_clk`` in ``u_lane2``  85                388.3, 391.9                227.4, 231.2
-   ``core_clk`` in ``u_lane3``  85                383.9, 387.5                229.0, 232.8
-   ``core_clk`` in ``u_lane4``  85                359.6, 363.2                216.4, 220.2
-   ``core_clk`` in ``u_lane5``  85                367.7, 371.3                220.4, 224.2
-   ``core_clk`` in ``u_lane6``  85                369.2, 372.8                229.4, 233.2
-   ``core_clk`` in ``u_lane7``  85                371.0, 374.6                228.4, 232.2
-   ``hclk``                     1,064             396.4, 494.6                249.0, 320.5
-   ``lane2_clk``                3,212             223.3, 258.9                131.1, 149.4
-   every other ``laneN_clk``    3,212 each        223.2, 258.7                131.0, 149.4
+   ``core_clk``, every sink     4,333             329.0, 430.5                195.3, 253.8
+   ``core_clk`` in ``u_lane0``  85                371.9, 375.0                230.6, 233.8
+   ``core_clk`` in ``u_lane1``  85                359.2, 362.2                215.9, 219.2
+   ``core_clk`` in ``u_lane2``  85                366.2, 369.2                218.9, 222.1
+   ``core_clk`` in ``u_lane3``  85                366.2, 369.2                216.8, 220.1
+   ``core_clk`` in ``u_lane4``  85                375.6, 378.7                231.2, 234.4
+   ``core_clk`` in ``u_lane5``  85                373.4, 376.5                227.7, 230.9
+   ``core_clk`` in ``u_lane6``  85                398.9, 402.0                242.0, 245.2
+   ``core_clk`` in ``u_lane7``  85                384.6, 387.7                247.1, 250.3
+   ``hclk``                     1,064             381.3, 504.1                244.7, 332.4
+   ``laneN_clk``, N = 2 or 5    3,212 each        224.9, 259.9                131.8, 151.3
+   every other ``laneN_clk``    3,212 each        224.8, 259.7                131.7, 151.2
    ===========================  ================  ==========================  ==========================
 
 The ``core_clk`` figures cover every sink of the clock at the top: the top's registers, the 24 SRAM
 clock pins and every register inside the eight partitions. A ``laneN_clk`` reaches only partition N.
 The skew of each clock in each partition instance, and the top's registers and SRAM clock pins on
 their own, are in the run record Clock insertion and Gray buses by instance
-(``runs/instance_tables.rst``).
+(``runs/instance_tables.rst``), which is of release 1.0's run T15.
 
 Resets
 ======
@@ -193,8 +197,8 @@ generated by ``flow/bumps.tcl``):
   carries a column (21.6 um apart).
 
 The block's static drop limit is 2.2% of the 3% budget per rail, and the partition's 0.8% is the
-rest. Run T15 reads 1.54% on VDD and 1.84% on VSS (12.9 mV). Power at the workload is 280.1 mW in run T15, with each partition
-at the 17.8 mW of its own sign-off (run L11) and the 16 SRAMs as sign-off takes them, so it is an
+rest. Run T16 reads 1.54% on VDD and 1.84% on VSS (12.9 mV). Power at the workload is 280.2 mW in run
+T16, with each partition at the 17.8 mW of its own sign-off (run L13) and the 16 SRAMs as sign-off takes them, so it is an
 estimate.
 
 What the views leave out and what was not checked

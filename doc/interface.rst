@@ -167,8 +167,8 @@ The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are high 
 SEQ). IDLE and BUSY get OKAY with no action. Only word transfers (``hsize`` = 2) are served. Any other
 size at any address, a write to a histogram address, an address that maps to nothing and a write to a
 read-only top register get a two-cycle ERROR (``hreadyout`` low with ``hresp`` high, then both high)
-and have no effect. ``haddr[1:0]`` and ``haddr[31:16]`` are ignored. This is release 1.1; release 1.0
-answers the last two cases OKAY (see Changes from release 1.0).
+and have no effect. ``haddr[1:0]`` and ``haddr[31:16]`` are ignored. This holds from release 1.1 on;
+release 1.0 answers the last two cases OKAY (see Changes from release 1.0).
 The slave accepts a transfer in the first cycle after ``hresetn`` rises. It serves one transfer at a
 time, and a single wait counter limits every lane access and histogram read to ``BRIDGE_TIMEOUT``
 ``hclk`` cycles.
@@ -813,8 +813,9 @@ Changes from release 1.0
 ------------------------
 
 Release 1.1 changes only the AHB slave's answer in two cases, and everything else in this document
-holds for both releases. ``make signoff`` builds both, release 1.1 as a functional ECO on release
-1.0's routed layout.
+holds for every release. Release 1.1 made the change as a functional ECO on release 1.0's routed
+layout, and release 2.0 has it in the RTL. Release 2.0 adds spare cells inside the block and
+changes no port.
 
 .. list-table::
    :header-rows: 1
@@ -822,7 +823,7 @@ holds for both releases. ``make signoff`` builds both, release 1.1 as a function
 
    * - transfer
      - release 1.0
-     - release 1.1
+     - release 1.1 and 2.0
    * - read of ``0x0018`` to ``0x0FFC``, ``0x1800`` to ``0x7FFC`` or ``0xA000`` to ``0xFFFC``
      - OKAY, reads 0
      - ERROR, no effect
@@ -833,6 +834,6 @@ holds for both releases. ``make signoff`` builds both, release 1.1 as a function
      - OKAY, ignored
      - ERROR, no effect
 
-Software that probes for the block or sweeps its address space should expect the ERROR response on
-release 1.1. Ports, timing budgets, wait states, the lane and histogram windows and every reset case
+Software that probes for the block or sweeps its address space should expect the ERROR response
+from release 1.1 on. Ports, timing budgets, wait states, the lane and histogram windows and every reset case
 are the same.

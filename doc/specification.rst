@@ -1078,7 +1078,9 @@ Sizes and margins
                                              the top first at 12,000), ceilings 54,000 and 24,000.
                                              The frozen RTL synthesizes to 26,809 a lane and 16,381
                                              at the top, 230,853 in all (27,967 a lane at the first
-                                             synthesis).
+                                             synthesis). With release 1.1's AHB decode the top has
+                                             16,413. Release 2.0 adds 99 spare cells to the lane and
+                                             492 to the top.
    lane cell area   about 4,600 um2 placed   4,400 um2 at synthesis plus scan, trees and repair, as
                                              planned for three taps. With two taps the lane has
                                              3,810.6 um2 at synthesis and 4,336.5 um2 with taps
@@ -1087,10 +1089,11 @@ Sizes and margins
                                              two taps and scan (run L7); planned about
                                              126 x 63 um for three
    SRAM area        4,682 um2                8 x 234.1 um2 (64x64) plus 8 x 351.1 um2 (256x32)
-   top own cells    4,010.0 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
+   top own cells    4,040.9 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
                                              ties, about 0.15 um2 each), 323 um2 more for the scan
-                                             cells of 4,433 registers, then taps, clock trees, port
-                                             buffers and repair (run T15)
+                                             cells of 4,433 registers, then spares, taps, clock
+                                             trees, port buffers and repair (run T16; 4,010.0 um2
+                                             without spares in run T15)
    die              177.6 x 544.3 um         port strip, partition stack, SRAM column and row logic
                                              as above (run T9); planned about 180 x 570 um
    SRAM power       48 mW                    8 x 4 mW plus 8 x 2 mW
@@ -1311,16 +1314,17 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes
    * - timing of the top with the partitions flat, against the budget split
      - own flat timing run (``make flat_timing``)
-     - passes on run T15: setup +8.7 ps (slow), hold +21.5 ps (slow) and +4.9 ps (fast)
+     - passes on run T16: setup +7.3 ps (slow), hold +21.2 ps (slow) and +6.7 ps (fast)
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
      - own Gray bus report (``make gray_bus``)
-     - passes in the lane and flat in every instance (108.7 ps and 12.5 ps at the slow corner,
-       run T15)
+     - passes in the lane and flat in every instance (112.5 ps and 18.2 ps at the slow corner,
+       run T16)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
      - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
-     - own report passes at both levels (``core_clk`` 420.3 ps and 93.4 ps over every sink at the
-       slow corner, run T15); sign-off ``clocks`` passes at both levels (clock-pin slew at TT
-       57.3 ps at worst at the top, run T15)
+     - own report fails at the top on run T16 (``core_clk`` 430.5 ps and 101.5 ps over every
+       sink at the slow corner, ``tb/pending``) and passes in the lane and for every ``laneN_clk``;
+       sign-off ``clocks`` passes at both levels (clock-pin slew at TT 53.9 ps at worst at the
+       top, run T16)
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on
@@ -1328,14 +1332,14 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes on the placed databases
    * - SLVT share of at most 32% of cells
      - own ``checks/figures.tcl`` (``make figures``)
-     - passes (0.1% lane, 0.6% top, run T15)
+     - passes (0.1% lane, 0.6% top, run T16)
    * - benches catch drawn mutants (85% of 30, 70% of 20 in control logic)
      - sign-off ``mutants`` at both levels
-     - passes at both levels (lane 30 of 30 and 20 of 20, top 26 of 30 and 18 of 20)
+     - passes at both levels (lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20)
    * - a lane register read in flight at a lane reset returns the value read before the reset
      - ``cdr_lane_tb +test=registers``
      - passes; it failed on the earlier RTL, which cleared the read data at a lane reset
    * - setup and hold in every mode and corner, electrical rules, crossings, equivalence, DRC,
        LVS, power and static drop
      - full ``signoff run`` at both levels (``make signoff``)
-     - SIGNOFF PASS at both levels (runs L11 and T15), and ``signoff run --release`` passes at both
+     - SIGNOFF PASS at both levels (runs L13 and T16), and ``signoff run --release`` passes at both

@@ -49,6 +49,10 @@ with 12.
    E3     top, ECO   GDS, sign-off     177.6 x 544.3    +8.5      0         +10.6    --            0      4,014.4 cells, 65,848.8 macros
    R1.1   cdr_lane   GDS, sign-off     123.7 x 61.8     +16.8     0         +5.3     0             0      4,336.5 with taps
    R1.1   top        global route      177.6 x 544.3    +10.1     0         +20.0    0             --     --
+   L12    cdr_lane   GDS, sign-off     123.7 x 61.8     +25.0     0         +8.0     0             0      4,341.2 with taps
+   L13    cdr_lane   GDS, sign-off     123.7 x 61.8     +21.6     0         +7.1     0             0      4,347.3 with taps
+   T16    top        global route      177.6 x 544.3    +10.2     0         +20.0    0             --     --
+   T16    top        GDS, sign-off     177.6 x 544.3    +7.3      0         +15.8    0             0      4,040.9 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -115,3 +119,8 @@ die of 123.66 x 61.83 um (7,645.9 um2), which the placement fills to 56.8% and t
 repairs to 58.5% (runs L7 and L8; 58.6% on the final layout without fill). The top's partition
 pitch is 64.8 um and its die 177.552 x 544.32 um (96,645 um2) with the port strip, with channels
 of 2.97 um (run T9; 173.232 um wide in T8, before the strip).
+
+L12, L13 and T16 are release 2.0, with the AHB decode in the RTL and spare-cell islands at both
+levels (``r2_0.rst``). L12 had plain spare flops and failed sign-off's ``grid`` and ``ir`` on spare
+cells without supplies, and was replaced by L13 from the spare stage on. T16 was built on L13's
+views, and ``make -k -j2 signoff`` at commit 5ff0b28 signed off both.

@@ -1,0 +1,131 @@
+=====================================================
+Runs L13 and T16: release 2.0 with spare-cell islands
+=====================================================
+
+Release 2.0 takes release 1.1's AHB decode into the RTL and the top bench, adds spare-cell islands
+at both levels (specification, section "Spare cells") and implements both levels again with the
+outlines, pins, partitions and power grid of release 1.0. Both levels passed sign-off: one
+``make -k -j2 signoff`` at commit 5ff0b28, on the ``build/`` that make had just built from the same
+committed inputs, gave SIGNOFF PASS for the lane (L13, 27 passed) and the top (T16, 29 passed), and
+``signoff run --release`` passed at both levels afterwards. Every own check passed but one: the
+top's ``core_clk`` skew, partitions and SRAMs included, is 101.5 ps at SS against the statement's
+100 ps. Release 2.0 is therefore not signed off against the statement, and the miss stands in
+``tb/pending``.
+
+How the runs were made
+======================
+
+The lane ran first as L12 with plain ``DFFHQNx1`` spare flops. Its sign-off failed ``grid`` and
+``ir``: 156 supply pins of 78 spare cells were on no net, because ``global_connect`` skips cells
+marked ``dont_touch``. The spare stage now connects the supplies before it marks anything. After a
+review of the plan (design review, S1 to S12), the spare flops became ``SDFHx1`` scan cells, every
+kit gained a ``TIEHIx1`` and an ``AOI22x1``, the north kits a third ``OR4x1`` and a NAND3, and the
+top a ``ports`` island. L12 was replaced by L13 from the spare stage on, and T16 was built on L13's
+views, all by make, between 20:06 and 21:49 UTC on the machine's 15 cores with other work beside
+it (the CI run and the sign-off runs of the lane).
+
+.. table:: Stage times of L13 and T16 (UTC)
+
+   ====================================  =====  =====
+   stage                                 start  end
+   ====================================  =====  =====
+   lane, spare stage to views            20:06  20:30
+   top, floorplan to placement           20:30  20:32
+   top, clock tree and global route      20:32  20:39
+   top, detailed route                   20:39  21:00
+   top, ECO stage (repair and route)     21:00  21:22
+   top, resize stage (route of all)      21:22  21:46
+   top, threshold swaps, final, GDS      21:46  21:49
+   ====================================  =====  =====
+
+The spare stage placed 99 cells in each lane and 492 at the top, and every stage summary of both
+levels counts the same number through to the final database. The top's clock tree stage found no
+``core_clk`` register further than 60 um from its leaf driver this time, so the new rule moved
+none. The ECO stage inserted 255 hold buffers, the resize stage enlarged one ``hclk`` leaf driver
+(worst register clock pin 58.1 ps at TT before it), and no threshold swap was needed.
+
+Results
+=======
+
+.. table:: Release 2.0 against the layouts of releases 1.0 and 1.1 (SS unless named)
+
+   =====================================  ==================  ==================  ==================  ==================
+   figure                                 lane, L11           lane, L13           top, T15            top, T16
+   =====================================  ==================  ==================  ==================  ==================
+   setup slack, functional                +16.8 ps            +21.6 ps            +8.7 ps             +7.3 ps
+   hold slack, worst corner (FF)          +5.3 ps             +7.1 ps             +9.8 ps             +15.8 ps
+   ``core_clk`` insertion, skew (SS)      74 ps, 4 ps         72.9 ps, 3.1 ps     420.3 ps, 93.4 ps   430.5 ps, 101.5 ps
+   ``core_clk`` insertion, skew (FF)      --                  43.9 ps, 3.3 ps     266.3 ps, 68.2 ps   253.8 ps, 58.5 ps
+   ``lane_clk`` insertion, skew (SS)      255.9 ps, 35.5 ps   256.9 ps, 34.9 ps   258.9 ps, 35.6 ps   259.9 ps, 35.0 ps
+   ``lane_clk`` insertion, skew (FF)      146.6 ps, 18.4 ps   148.4 ps, 19.5 ps   149.4 ps, 18.4 ps   151.3 ps, 19.5 ps
+   Gray buses, delay and spread (SS)      108.7 ps, 12.5 ps   112.5 ps, 18.2 ps   108.7 ps, 12.5 ps   112.5 ps, 18.2 ps
+   Gray buses, delay and spread (FF)      56.1 ps, 7.0 ps     57.9 ps, 9.4 ps     56.1 ps, 7.0 ps     57.9 ps, 9.4 ps
+   clock-pin slew at TT                   met                 29.7 ps             57.3 ps             53.9 ps
+   static drop, VDD and VSS               0.40%               0.54%, 0.22%        1.54%, 1.84%        1.54%, 1.84%
+   power at the workload (TT)             17.8 mW             17.8 mW             280.1 mW            280.2 mW
+   utilization                            58.6%               58.7%               --                  --
+   cells at synthesis (logic)             26,809              26,809              16,381              16,413
+   spare cells                            none                99                  none                492
+   cell area                              4,336.5 um2         4,347.3 um2         4,010.0 um2         4,040.9 um2
+   =====================================  ==================  ==================  ==================  ==================
+
+The lane's ``lane_clk`` figures under T15 and T16 are the worst of the eight instances in the top's
+flat analysis. The Gray bus figures are the lane's own elastic-buffer pointers, the same in every
+instance. The top's cells at synthesis grew by 32 with the AHB decode, and the top's power counts
+each partition at its own sign-off's 17.8 mW. Flat timing of T16 with the partitions' netlists and
+SPEF in place gave setup +7.3 ps (SS) and hold +21.2 ps (SS) and +6.7 ps (FF).
+
+Sign-off and the own checks with the spares
+===========================================
+
+Sign-off took the spares without any entry. ``equiv`` and ``rtl`` passed, since the spare flops and
+gates drive nothing. ``structure``, ``crossings``, ``clocks`` (the spare flops' tied clock pins are
+not counted as clock pins: 4,709 of them at the top, as in R1.1's probe), ``electrical`` (no fanout
+limit in Liberty or the SDC, worst capacitance elsewhere), ``power`` (leakage 2.1 mW at the top),
+``grid``, ``ir``, ``drc`` and ``lvs`` passed on both levels once the supplies were connected.
+
+The own checks needed three changes, each made before the runs: the chain stitch passes over the
+spare scan cells, the scan shift simulation and the shift-mode hold check leave them out by name,
+and the floorplan check counts them apart from plain registers and fails a spare flop whose clock
+pin is not on its tie (``make check_floorplan_fails``, seen failing with one spare flop moved onto
+``core_clk``). On L13 and T16 the floorplan check, scan shift of all 33 chains (30,489 scan cells),
+shift-mode hold at all 3,257 and 4,433 scan inputs, four-state, flat timing, Gray buses, figures,
+channels and the SRAM clock pins passed.
+
+The islands of the lane lie inside the bounding box of the registers of the units they serve on
+L13's placement (control island at 100.6, 48.0 um against the loop filter's and the register block's
+registers, marker island inside the marker aligner's, core island inside the elastic buffer's). At
+the top the ``ahb`` island lies 0.9 um outside the slave's registers' box and the ``registers`` and
+``deskew_control`` islands inside their units'. A spare flop can join a leaf within 60 um of fewer
+than 22 sinks: at least two such ``hclk`` leaves reach each north island and at least four
+``core_clk`` leaves each row and FEC island on T16's tree, and at least five ``core_clk`` and 35
+``lane_clk`` leaves each lane island on L13's.
+
+SRAM clock pins
+===============
+
+Release 1.1's measurement found no SRAM clock pin over its limit (E3 at TT, worst 70.4 ps against
+the macros' 227 ps), so there was no miss to fix. T16 was measured at all three corners: every pin
+is within 227 ps, and the worst is ``u_histogram_sram6`` at 91.3 ps at TT, over the 60 ps bar that
+the check prints beside the limit. That bar is not a limit of the statement.
+
+The miss
+========
+
+The top's ``core_clk`` registers arrive between 329.0 ps and 430.5 ps at SS. The late end is the 32
+read-data registers of row 5's histogram behind their clock gate. The gate balance of the tree
+stage put two ``BUFx2`` delay buffers ahead of the gate, and the second drives the gate and two
+sink buffers with 71.6 ps of slew. On the routed layout the gate's registers came out 70 ps after
+the median, where the estimate at global route had them within the window. In T16's flat analysis,
+with T16's parasitics kept, a ``BUFx4`` there gives 90.3 ps of skew and a ``BUFx6f`` 85.6 ps. The
+flow has no step yet that acts on a late gate after routing. The resize stage enlarges clock drivers
+only for register clock-pin slew, so adding gate clock pins, or the delay buffers of late gates, to
+its list is the next step, followed by the resize stage, sign-off and the own checks again.
+
+Not run
+=======
+
+No ECO used a spare, so the islands' routability, the hook-up of a spare flop and a replay of
+release 1.1's cone onto the spares are untested. ``make handoff`` was run on L13 and T16 (see the
+README). The layouts come from one build on this machine; a rebuild elsewhere may differ, as R1.1
+found.
