@@ -896,6 +896,12 @@ therefore split right after the build: one ``BUFx4`` for each run of registers w
 the leaf's long axis, at the run's centroid, so that every register of the leaf stays one buffer
 deeper and none is left on the long wire.
 
+The builder's sink clustering can also leave a ``core_clk`` register far from its leaf driver: in
+run R1.1 two of row 2's histogram registers hung on a row-0 leaf 114 um away and read 100 ps of
+clock slew at TT, which no driver size mends. Right after the build, every ``core_clk`` register
+further than 60 um from its leaf driver therefore moves to the nearest ungated leaf of the same
+tree, ahead of the balance steps.
+
 Power
 -----
 
@@ -946,7 +952,7 @@ In the lane most cells are the FFE and filter datapath, which a metal fix cannot
 likely control fix is in the marker aligner, for example a lock that needs two missing markers in a
 row before it drops. That is a 2-bit count of two flops with a synchronous clear, about eight gates
 (XOR2, AND2, NOR2, two INV and three AO21 or AOI21) and a buffer, so each of the lane's three islands
-holds three flops, 22 gates and two buffers. The same kit covers a changed loop-filter freeze
+holds three flops, 21 gates and two buffers. The same kit covers a changed loop-filter freeze
 condition or a register-block decode.
 
 .. list-table:: Spare kits

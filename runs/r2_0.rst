@@ -44,6 +44,30 @@ levels counts the same number through to the final database. The top's clock tre
 none. The ECO stage inserted 255 hold buffers, the resize stage enlarged one ``hclk`` leaf driver
 (worst register clock pin 58.1 ps at TT before it), and no threshold swap was needed.
 
+Spare cells as built
+====================
+
+The final databases hold the spares of the specification's tables exactly, as the hand-off lists
+(``spares.csv`` of each level) give them.
+
+.. table:: Spare cells by island (final databases)
+
+   =====================================  =======  =====  ========  =====  ===============
+   island                                 gates    flops  buffers   ties   cells
+   =====================================  =======  =====  ========  =====  ===============
+   ``ahb``, ``registers`` (top, each)     31       2      9         9      51
+   ``ports`` (top)                        6        0      7         3      16
+   ``deskew_control``, ``row0`` to        13       2      2         5      22 each
+   ``row7``, ``fec0`` to ``fec7`` (top)
+   ``control``, ``marker``, ``core``      21       3      2         7      33 each
+   (lane)
+   =====================================  =======  =====  ========  =====  ===============
+
+Ties count the ``TIELOx1`` cells that hold the inputs and the spare ``TIEHIx1``. At the top the 492
+spares are 1.6% of the 30,557 placed cells and 2.9% of the 16,842 cells at synthesis; in the lane
+the 99 are 0.3% of the 29,429 placed cells and 0.4% of the 26,824 at synthesis. Sign-off's ``size``
+counts the synthesized netlist, so its figures (26,809 and 16,413 logic cells) leave the spares out.
+
 Results
 =======
 
