@@ -98,8 +98,9 @@ Closed at this commit (release 2.0, runs L13 and T16):
   layout within 0.0002 ps (`checks/handoff_sdc.tcl`, 12 files).
 - The top's clock tree stage moves any `core_clk` register further than 60 um from its leaf driver
   to the nearest leaf, the cause of R1.1's stop. T16's tree had none to move.
-- CI without release 1.1's steps: `.ci/run` passed in 10.5 minutes (631 s) in a clean clone of
-  commit 5ff0b28 with an empty HOME, while the top's sign-off ran beside it.
+- CI without release 1.1's steps: `.ci/run` passed in 9.7 minutes (583 s) in a clean clone of
+  commit 4323177 with an empty HOME on an otherwise idle machine, and in 10.5 minutes (631 s) at
+  commit 5ff0b28 with the top's sign-off running beside it.
 
 Open:
 - `core_clk` skew at the top: 101.5 ps at SS against 100 ps (`tb/pending`, `runs/r2_0.rst`). With
@@ -129,9 +130,8 @@ four-state run, the directed marker-flag and histogram-clear benches, each with 
 the flow through placement of both levels (the top against views of the placed partition), `signoff
 run --early` on each placed level and the floorplan check with its failing cases. `mk/ci.mk` runs six
 steps at once in a make of its own: the top's mutants and the flow to placement each in a slot from
-the start, the shorter steps at a lower priority. A clean clone of commit 5ff0b28, with an empty
-HOME on the machine's 15 cores with the top's sign-off running beside it, passed `.ci/run` in 10.5
-minutes (631 s).
+the start, the shorter steps at a lower priority. A clean clone of commit 4323177, with an empty
+HOME on the machine's 15 otherwise idle cores, passed `.ci/run` in 9.7 minutes (583 s).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
