@@ -40,6 +40,10 @@ set clock_pin_slew_limit 60
 set eco_resize_margin 10
 set eco_resize_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
     INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+# Clock gates of these clocks whose registers arrive more than the window after the median of the
+# ungated ones at TT get a larger driver at their clock pin.
+set clock_gate_late_clocks {core_clk}
+set clock_gate_late_window 30
 set margin [expr {$eco_resize_margin / 100.0}]
 set clock_target [expr {$clock_pin_slew_limit * (1 - $margin)}]
 
@@ -174,6 +178,62 @@ switch $::env(PHASE) {
                 [expr {[clock_excess $inst] + $clock_target}]]
             lappend edits [list $name $master]
         }
+
+        # Late clock gates
+        # The gate balance of the tree stage judges arrivals on estimated wires. On run T16 the
+        # read-data registers of row 5's histogram came out 44 ps after the median of the ungated
+        # core_clk registers at TT (70 ps at SS) behind a BUFx2 delay buffer, which set the upper
+        # end of core_clk's skew. The driver of such a gate's clock pin takes the smallest larger
+        # size that brings the gate's registers within the window of the median.
+        if {$design eq "edasich_cdr"} {
+            source $::env(FLOW_DIR)/clock_procs.tcl
+            set block [ord::get_db_block]
+            proc timer_names {names} {
+                return [lmap name $names {escaped $name}]
+            }
+            proc gate_lateness {gate} {
+                global gate_median
+                lassign [tree_registers [[$gate findITerm GCLK] getNet]] registers
+                return [expr {[mean_arrival [timer_names $registers]] - $gate_median}]
+            }
+            proc gate_excess {inst} {
+                global late_gate clock_gate_late_window
+                return [expr {[gate_lateness $late_gate] - $clock_gate_late_window}]
+            }
+            foreach clock $clock_gate_late_clocks {
+                set port_net [[$block findBTerm $clock] getNet]
+                set ungated {}
+                foreach net [leaf_nets $port_net] {
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isOutputSignal] && [is_register [$iterm getInst]]} {
+                            lappend ungated [get_property [timer_pin $iterm] arrival_max_rise]
+                        }
+                    }
+                }
+                set ungated [lsort -real $ungated]
+                set gate_median [lindex $ungated [expr {[llength $ungated] / 2}]]
+                lassign [tree_registers $port_net] registers gates
+                foreach late_gate $gates {
+                    set lateness [gate_lateness $late_gate]
+                    if {$lateness <= $clock_gate_late_window} continue
+                    set driver [[[$late_gate findITerm CLK] getNet] getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set driver [$driver getInst]
+                    set name [$driver getName]
+                    set old [[$driver getMaster] getName]
+                    set master [resize_driver $driver $clock_eco_sizes gate_excess]
+                    if {$master eq ""} {
+                        puts [format "late gate %s: %.1f ps after the %s median, no size of %s at %s helps" \
+                            [$late_gate getName] $lateness $clock $old $name]
+                        continue
+                    }
+                    puts [format "late gate %s: %.1f ps after the %s median, %s %s to %s, %.1f ps after" \
+                        [$late_gate getName] $lateness $clock $name $old $master [gate_lateness $late_gate]]
+                    lappend edits [list $name $master]
+                }
+            }
+        }
+
         write_edits $edits w
         puts "[llength $edits] clock drivers chosen"
     }

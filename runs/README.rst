@@ -53,6 +53,7 @@ with 12.
    L13    cdr_lane   GDS, sign-off     123.7 x 61.8     +21.6     0         +7.1     0             0      4,347.3 with taps
    T16    top        global route      177.6 x 544.3    +10.2     0         +20.0    0             --     --
    T16    top        GDS, sign-off     177.6 x 544.3    +7.3      0         +15.8    0             0      4,040.9 cells, 65,848.8 macros
+   T17    top        GDS, sign-off     177.6 x 544.3    +7.6      0         +14.6    0             0      4,040.9 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -123,4 +124,7 @@ of 2.97 um (run T9; 173.232 um wide in T8, before the strip).
 L12, L13 and T16 are release 2.0, with the AHB decode in the RTL and spare-cell islands at both
 levels (``r2_0.rst``). L12 had plain spare flops and failed sign-off's ``grid`` and ``ir`` on spare
 cells without supplies, and was replaced by L13 from the spare stage on. T16 was built on L13's
-views, and ``make -k -j2 signoff`` at commit 5ff0b28 signed off both.
+views, and ``make -k -j2 signoff`` at commit 5ff0b28 signed off both. T17 is the
+top rebuilt from its resize stage, with the late-gate rule of commit 8518abd's successor, on a copy
+of T16's build; its sign-off failed only ``levels`` and ``record``, for want of the lane's report
+in that copy (``r2_0.rst``).

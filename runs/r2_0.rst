@@ -146,6 +146,20 @@ flow has no step yet that acts on a late gate after routing. The resize stage en
 only for register clock-pin slew, so adding gate clock pins, or the delay buffers of late gates, to
 its list is the next step, followed by the resize stage, sign-off and the own checks again.
 
+Run T17: the late-gate rule
+===========================
+
+The resize stage now also enlarges the driver at the clock pin of a ``core_clk`` gate whose
+registers arrive more than 30 ps after the median of the ungated registers at TT
+(``flow/eco_resize.tcl``). On T16's ECO-stage database it found one, row 5's histogram read-data
+gate at 44.2 ps, and chose a ``BUFx6f`` for its ``BUFx2`` delay buffer (27.3 ps after). Run T17 is
+``make build/edasich_cdr/6_final.gds`` in a clean clone of commit 8518abd with that change, on a copy
+of L13's and T16's stages, so only the resize stage and the stages after it ran (23:31 to 23:56
+UTC). On T17 the own clock-tree check reads 85.6 ps of ``core_clk`` skew at SS, partitions and
+SRAMs included (329.0 to 414.6 ps), and a full ``signoff run`` of the top gave 28 passed (setup +7.6 ps at SS, hold +14.6 ps at FF) and failed only ``levels`` and ``record``, since the copy held no sign-off report of the lane: ``levels`` found no run of the lane that judged its GDS, and without that report the top counted the partitions' power from their Liberty views (137.6 mW against the recorded 280.2 mW).
+The own checks that finished on T17 passed: flat timing, the clock trees and Gray buses at both corners, figures and the SRAM clock pins (worst 99.8 ps at SS, 91.2 ps at TT, within 227 ps); the scan shift, shift-mode hold, four-state and floorplan checks had not finished when this record was written. T17 has not been through ``make signoff`` with ``--record`` or ``signoff run
+--release``, so release 2.0 is still T16 with its miss.
+
 Not run
 =======
 

@@ -103,11 +103,14 @@ Closed at this commit (release 2.0, runs L13 and T16):
   commit 5ff0b28 with the top's sign-off running beside it.
 
 Open:
-- `core_clk` skew at the top: 101.5 ps at SS against 100 ps (`tb/pending`, `runs/r2_0.rst`). With
-  T16's parasitics kept, resizing the second delay buffer ahead of row 5's histogram read-data gate
-  from `BUFx2` to `BUFx4` gives 90.3 ps. The flow has no stage that does this yet, and the fix needs
-  the resize stage, sign-off and the own checks to run again. This is the first attempt at the
-  target in release 2.0.
+- `core_clk` skew at the top: 101.5 ps at SS against 100 ps on T16 (`tb/pending`,
+  `runs/r2_0.rst`). At this commit, after release 2.0's figures, the resize stage also enlarges the
+  driver of a `core_clk` gate whose registers arrive more than 30 ps after the median at TT. Run
+  T17, that stage and the ones after it rebuilt on a copy of T16's build, reads 85.6 ps, and its
+  sign-off passed 28 checks and failed only `levels` and `record`, because the copy held no sign-off
+  report of the lane. `make signoff` at this commit rebuilds the top from its resize stage; that
+  run, with `--record`, the own checks, `signoff run --release` and `make handoff`, is still to be
+  made before release 2.0 can be signed off on T17.
 - SRAM clock pins: every pin of T16 is within its macro's 227 ps at every corner, but
   `u_histogram_sram6` reads 91.3 ps at TT, over the 60 ps that the check prints beside the limit.
   Sign-off does not judge macro clock pins.
