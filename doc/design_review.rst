@@ -178,7 +178,7 @@ Spare-cell plan
 Before the layout of release 2.0, the spare-cell plan of the specification (section "Spare cells")
 was given with the statement of work, and nothing else, to a reviewer new to the block, who tried to
 break it. S1 to S12 are the findings, most serious first, with what the plan now does and the run or
-check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_0.rst``).
+check that covers each. Runs L13 and T17 are the release 2.0 layouts, T17 being T16 from the resize stage on (``runs/r2_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_
      - The spare flops are ``SDFHx1`` scan cells with every input tied, so a fix can stitch one into
        a chain by metal. Like every scan cell in ASAP7 it has no reset, so a fix clears it through
        its ``D`` logic, which the lane's sizing case counts.
-     - own floorplan check ``scan-cells`` and ``spare-clocks`` on L13 and T16, own scan shift
+     - own floorplan check ``scan-cells`` and ``spare-clocks`` on L13, T16 and T17, own scan shift
        simulation of all chains (``make scan_shift``), which leaves the spares out by name. A fix
        that stitches a spare is for the release that uses one.
    * - S2
@@ -229,7 +229,7 @@ check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_
        checks.
      - moderate
      - None needed: sign-off counts no tied clock pin as a clock pin and passes both levels.
-     - sign-off ``clocks``, ``constrained`` and ``crossings`` of L13 and T16, all passed
+     - sign-off ``clocks``, ``constrained`` and ``crossings`` of L13, T16 and T17, all passed
    * - S6
      - A fix that adds a crossing cannot be made of spare flops alone, since sign-off's crossing
        check looks for the RTL's synchronizer wrapper.
@@ -247,12 +247,12 @@ check that covers each. Runs L13 and T16 are the release 2.0 layouts (``runs/r2_
        break a fanout limit.
      - minor
      - The layouts already mix LVT and SLVT cells. Neither Liberty nor the SDC limits fanout.
-     - sign-off ``drc``, ``lvs`` and ``electrical`` of L13 and T16
+     - sign-off ``drc``, ``lvs`` and ``electrical`` of L13, T16 and T17
    * - S9
      - Spare flops without ``dont_touch`` could be removed without notice.
      - moderate
      - Every stage summary counts the spares.
-     - ``spares`` in the stage summaries of L13 and T16, 99 and 492 from the spare stage to the
+     - ``spares`` in the stage summaries of L13, T16 and T17, 99 and 492 from the spare stage to the
        final database
    * - S10
      - Islands packed into every free site in crowded places leave little access for a later

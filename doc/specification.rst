@@ -902,6 +902,16 @@ clock slew at TT, which no driver size mends. Right after the build, every ``cor
 further than 60 um from its leaf driver therefore moves to the nearest ungated leaf of the same
 tree, ahead of the balance steps.
 
+A gate can still come out late once routed: in run T16 the 32 read-data registers of row 5's
+histogram arrived 70 ps after the median at SS, behind a ``BUFx2`` delay buffer from step 2 that
+drove the gate and two sink buffers with 71.6 ps of slew, and the top's ``core_clk`` skew was
+101.5 ps. The resize stage after the ECO stage (``flow/eco_resize.tcl``) therefore also measures,
+on the extracted layout at TT, each ``core_clk`` gate's registers against the median of the
+ungated registers, and enlarges the driver at the clock pin of any gate more than 30 ps late to
+the smallest size that brings it within 30 ps, as it enlarges a clock driver for register
+clock-pin slew. In run T17 it took that buffer to a ``BUFx6f`` (44.2 ps late before, 27.3 ps
+after), and the skew became 85.6 ps.
+
 Power
 -----
 
@@ -1098,7 +1108,7 @@ Sizes and margins
    top own cells    4,040.9 um2 placed       2,512.6 um2 at synthesis (16,810 cells with buffers and
                                              ties, about 0.15 um2 each), 323 um2 more for the scan
                                              cells of 4,433 registers, then spares, taps, clock
-                                             trees, port buffers and repair (run T16; 4,010.0 um2
+                                             trees, port buffers and repair (runs T16 and T17; 4,010.0 um2
                                              without spares in run T15)
    die              177.6 x 544.3 um         port strip, partition stack, SRAM column and row logic
                                              as above (run T9); planned about 180 x 570 um
@@ -1320,17 +1330,17 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes
    * - timing of the top with the partitions flat, against the budget split
      - own flat timing run (``make flat_timing``)
-     - passes on run T16: setup +7.3 ps (slow), hold +21.2 ps (slow) and +6.7 ps (fast)
+     - passes on run T17: setup +7.6 ps (slow), hold +21.2 ps (slow) and +6.7 ps (fast)
    * - Gray bus delay of at most 700 ps and spread of at most 120 ps at both corners
      - own Gray bus report (``make gray_bus``)
      - passes in the lane and flat in every instance (112.5 ps and 18.2 ps at the slow corner,
-       run T16)
+       run T17)
    * - clock insertion and skew per instance, port register groups within 30 ps of the mean
      - own clock insertion and skew report (``make clock_tree``), sign-off ``clocks``
-     - own report fails at the top on run T16 (``core_clk`` 430.5 ps and 101.5 ps over every
-       sink at the slow corner, ``tb/pending``) and passes in the lane and for every ``laneN_clk``;
-       sign-off ``clocks`` passes at both levels (clock-pin slew at TT 53.9 ps at worst at the
-       top, run T16)
+     - own report passes at both levels on runs L13 and T17 (``core_clk`` 414.6 ps and 85.6 ps
+       over every sink at the slow corner, 57.7 ps at the fast; run T16 missed with 101.5 ps), and
+       for every ``laneN_clk``; sign-off ``clocks`` passes at both levels (clock-pin slew at TT
+       54.1 ps at worst at the top, run T17)
    * - placed partition utilization of 58%, keep-outs, pin sides, SRAM orientation, scan-ready
        flops, routing layers, channels between partitions of at most 12 um
      - own floorplan check ``flow/check_floorplan.tcl`` (``make check_floorplan``), seen failing on
@@ -1338,7 +1348,7 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
      - passes on the placed databases
    * - SLVT share of at most 32% of cells
      - own ``checks/figures.tcl`` (``make figures``)
-     - passes (0.1% lane, 0.6% top, run T16)
+     - passes (0.1% lane, 0.6% top, run T17)
    * - benches catch drawn mutants (85% of 30, 70% of 20 in control logic)
      - sign-off ``mutants`` at both levels
      - passes at both levels (lane 30 of 30 and 20 of 20, top 28 of 30 and 20 of 20)
@@ -1348,4 +1358,4 @@ cannot. Statuses are those of the latest runs, and a planned check says when it 
    * - setup and hold in every mode and corner, electrical rules, crossings, equivalence, DRC,
        LVS, power and static drop
      - full ``signoff run`` at both levels (``make signoff``)
-     - SIGNOFF PASS at both levels (runs L13 and T16), and ``signoff run --release`` passes at both
+     - SIGNOFF PASS at both levels (runs L13 and T17), and ``signoff run --release`` passes at both

@@ -121,10 +121,11 @@ repairs to 58.5% (runs L7 and L8; 58.6% on the final layout without fill). The t
 pitch is 64.8 um and its die 177.552 x 544.32 um (96,645 um2) with the port strip, with channels
 of 2.97 um (run T9; 173.232 um wide in T8, before the strip).
 
-L12, L13 and T16 are release 2.0, with the AHB decode in the RTL and spare-cell islands at both
-levels (``r2_0.rst``). L12 had plain spare flops and failed sign-off's ``grid`` and ``ir`` on spare
-cells without supplies, and was replaced by L13 from the spare stage on. T16 was built on L13's
-views, and ``make -k -j2 signoff`` at commit 5ff0b28 signed off both. T17 is the
-top rebuilt from its resize stage, with the late-gate rule of commit 8518abd's successor, on a copy
-of T16's build; its sign-off failed only ``levels`` and ``record``, for want of the lane's report
-in that copy (``r2_0.rst``).
+L12, L13, T16 and T17 are the runs of release 2.0, with the AHB decode in the RTL and spare-cell
+islands at both levels (``r2_0.rst``). L12 had plain spare flops and failed sign-off's ``grid`` and
+``ir`` on spare cells without supplies, and was replaced by L13 from the spare stage on. T16 was
+built on L13's views, and ``make -k -j2 signoff`` at commit 5ff0b28 gave SIGNOFF PASS at both
+levels, but T16 missed the 100 ps ``core_clk`` skew (101.5 ps). T17 is T16 from the resize stage on,
+with that stage's late-gate rule, made by ``make -k -j2 signoff`` at commit 5507f45 and signed off
+with L13 by the same command at commit e76bf31 and by ``signoff run --release``: release 2.0 is L13
+and T17 (``r2_0.rst``).

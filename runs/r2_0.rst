@@ -1,16 +1,17 @@
-=====================================================
-Runs L13 and T16: release 2.0 with spare-cell islands
-=====================================================
+===============================================================
+Runs L13, T16 and T17: release 2.0 with spare-cell islands
+===============================================================
 
 Release 2.0 takes release 1.1's AHB decode into the RTL and the top bench, adds spare-cell islands
 at both levels (specification, section "Spare cells") and implements both levels again with the
-outlines, pins, partitions and power grid of release 1.0. Both levels passed sign-off: one
-``make -k -j2 signoff`` at commit 5ff0b28, on the ``build/`` that make had just built from the same
-committed inputs, gave SIGNOFF PASS for the lane (L13, 27 passed) and the top (T16, 29 passed), and
-``signoff run --release`` passed at both levels afterwards. Every own check passed but one: the
-top's ``core_clk`` skew, partitions and SRAMs included, is 101.5 ps at SS against the statement's
-100 ps. Release 2.0 is therefore not signed off against the statement, and the miss stands in
-``tb/pending``.
+outlines, pins, partitions and power grid of release 1.0. Release 2.0 is runs L13 (lane) and T17
+(top), and it is signed off: one ``make -k -j2 signoff`` at commit e76bf31, on the ``build/`` that
+make had built from the same committed inputs, gave SIGNOFF PASS for the lane (L13, 27 passed) and
+the top (T17, 29 passed), every own check passed, and ``signoff run --release`` passed at both
+levels afterwards. The top's first layout, T16, had passed sign-off at commit 5ff0b28 but missed
+the statement's 100 ps ``core_clk`` skew, partitions and SRAMs included (101.5 ps at SS). T17 is
+T16 with the resize stage's late-gate rule: that stage and the ones after it ran again, and the
+skew is 85.6 ps.
 
 How the runs were made
 ======================
@@ -44,6 +45,17 @@ levels counts the same number through to the final database. The top's clock tre
 none. The ECO stage inserted 255 hold buffers, the resize stage enlarged one ``hclk`` leaf driver
 (worst register clock pin 58.1 ps at TT before it), and no threshold swap was needed.
 
+T17 was made by ``make -k -j2 signoff`` at commit 5507f45 on the same ``build/``: the resize
+stage's script had changed, so the top ran again from that stage (00:43 to 01:07 UTC on 23
+December), then the threshold swaps, the final stage and the GDS (to 01:09), the sign-off runs of
+both levels and the own checks (to 01:57). Every own check passed, so the ``tb/pending`` row of
+T16's skew was removed at commit e76bf31, and ``make -k -j2 signoff`` ran again there (01:57 to
+02:40) on the unchanged stages, with the same results. The resize stage made two edits on T17: the
+``hclk`` leaf driver that it had enlarged on T16 (``BUFx5``), and the late-gate rule's ``BUFx6f`` in
+place of the ``BUFx2`` delay buffer ahead of row 5's histogram read-data gate (44.2 ps after the
+ungated median at TT before, 27.3 ps after). T17's final database is the same file as that of the
+trial rebuild of the resize stage in a clean clone the day before (same checksum).
+
 Spare cells as built
 ====================
 
@@ -73,31 +85,32 @@ Results
 
 .. table:: Release 2.0 against the layouts of releases 1.0 and 1.1 (SS unless named)
 
-   =====================================  ==================  ==================  ==================  ==================
-   figure                                 lane, L11           lane, L13           top, T15            top, T16
-   =====================================  ==================  ==================  ==================  ==================
-   setup slack, functional                +16.8 ps            +21.6 ps            +8.7 ps             +7.3 ps
-   hold slack, worst corner (FF)          +5.3 ps             +7.1 ps             +9.8 ps             +15.8 ps
-   ``core_clk`` insertion, skew (SS)      74 ps, 4 ps         72.9 ps, 3.1 ps     420.3 ps, 93.4 ps   430.5 ps, 101.5 ps
-   ``core_clk`` insertion, skew (FF)      --                  43.9 ps, 3.3 ps     266.3 ps, 68.2 ps   253.8 ps, 58.5 ps
-   ``lane_clk`` insertion, skew (SS)      255.9 ps, 35.5 ps   256.9 ps, 34.9 ps   258.9 ps, 35.6 ps   259.9 ps, 35.0 ps
-   ``lane_clk`` insertion, skew (FF)      146.6 ps, 18.4 ps   148.4 ps, 19.5 ps   149.4 ps, 18.4 ps   151.3 ps, 19.5 ps
-   Gray buses, delay and spread (SS)      108.7 ps, 12.5 ps   112.5 ps, 18.2 ps   108.7 ps, 12.5 ps   112.5 ps, 18.2 ps
-   Gray buses, delay and spread (FF)      56.1 ps, 7.0 ps     57.9 ps, 9.4 ps     56.1 ps, 7.0 ps     57.9 ps, 9.4 ps
-   clock-pin slew at TT                   met                 29.7 ps             57.3 ps             53.9 ps
-   static drop, VDD and VSS               0.40%               0.54%, 0.22%        1.54%, 1.84%        1.54%, 1.84%
-   power at the workload (TT)             17.8 mW             17.8 mW             280.1 mW            280.2 mW
-   utilization                            58.6%               58.7%               --                  --
-   cells at synthesis (logic)             26,809              26,809              16,381              16,413
-   spare cells                            none                99                  none                492
-   cell area                              4,336.5 um2         4,347.3 um2         4,010.0 um2         4,040.9 um2
-   =====================================  ==================  ==================  ==================  ==================
+   =====================================  ==================  ==================  ==================  ==================  ==================
+   figure                                 lane, L11           lane, L13           top, T15            top, T16            top, T17
+   =====================================  ==================  ==================  ==================  ==================  ==================
+   setup slack, functional                +16.8 ps            +21.6 ps            +8.7 ps             +7.3 ps             +7.6 ps
+   hold slack, worst corner (FF)          +5.3 ps             +7.1 ps             +9.8 ps             +15.8 ps            +14.6 ps
+   ``core_clk`` insertion, skew (SS)      74 ps, 4 ps         72.9 ps, 3.1 ps     420.3 ps, 93.4 ps   430.5 ps, 101.5 ps  414.6 ps, 85.6 ps
+   ``core_clk`` insertion, skew (FF)      --                  43.9 ps, 3.3 ps     266.3 ps, 68.2 ps   253.8 ps, 58.5 ps   252.9 ps, 57.7 ps
+   ``lane_clk`` insertion, skew (SS)      255.9 ps, 35.5 ps   256.9 ps, 34.9 ps   258.9 ps, 35.6 ps   259.9 ps, 35.0 ps   259.9 ps, 35.0 ps
+   ``lane_clk`` insertion, skew (FF)      146.6 ps, 18.4 ps   148.4 ps, 19.5 ps   149.4 ps, 18.4 ps   151.3 ps, 19.5 ps   151.3 ps, 19.5 ps
+   Gray buses, delay and spread (SS)      108.7 ps, 12.5 ps   112.5 ps, 18.2 ps   108.7 ps, 12.5 ps   112.5 ps, 18.2 ps   112.5 ps, 18.2 ps
+   Gray buses, delay and spread (FF)      56.1 ps, 7.0 ps     57.9 ps, 9.4 ps     56.1 ps, 7.0 ps     57.9 ps, 9.4 ps     57.9 ps, 9.4 ps
+   clock-pin slew at TT                   met                 29.7 ps             57.3 ps             53.9 ps             54.1 ps
+   static drop, VDD and VSS               0.40%               0.54%, 0.22%        1.54%, 1.84%        1.54%, 1.84%        1.54%, 1.84%
+   power at the workload (TT)             17.8 mW             17.8 mW             280.1 mW            280.2 mW            280.2 mW
+   utilization                            58.6%               58.7%               --                  --                  --
+   cells at synthesis (logic)             26,809              26,809              16,381              16,413              16,413
+   spare cells                            none                99                  none                492                 492
+   cell area                              4,336.5 um2         4,347.3 um2         4,010.0 um2         4,040.9 um2         4,040.9 um2
+   =====================================  ==================  ==================  ==================  ==================  ==================
 
-The lane's ``lane_clk`` figures under T15 and T16 are the worst of the eight instances in the top's
+The lane's ``lane_clk`` figures under T15, T16 and T17 are the worst of the eight instances in the top's
 flat analysis. The Gray bus figures are the lane's own elastic-buffer pointers, the same in every
 instance. The top's cells at synthesis grew by 32 with the AHB decode, and the top's power counts
-each partition at its own sign-off's 17.8 mW. Flat timing of T16 with the partitions' netlists and
-SPEF in place gave setup +7.3 ps (SS) and hold +21.2 ps (SS) and +6.7 ps (FF).
+each partition at its own sign-off's 17.8 mW. Flat timing with the partitions' netlists and
+SPEF in place gave setup +7.3 ps (SS) and hold +21.2 ps (SS) and +6.7 ps (FF) on T16, and setup
++7.6 ps (SS) and hold +21.2 ps (SS) and +6.7 ps (FF) on T17.
 
 Sign-off and the own checks with the spares
 ===========================================
@@ -112,9 +125,9 @@ The own checks needed three changes, each made before the runs: the chain stitch
 spare scan cells, the scan shift simulation and the shift-mode hold check leave them out by name,
 and the floorplan check counts them apart from plain registers and fails a spare flop whose clock
 pin is not on its tie (``make check_floorplan_fails``, seen failing with one spare flop moved onto
-``core_clk``). On L13 and T16 the floorplan check, scan shift of all 33 chains (30,489 scan cells),
-shift-mode hold at all 3,257 and 4,433 scan inputs, four-state, flat timing, Gray buses, figures,
-channels and the SRAM clock pins passed.
+``core_clk``). On L13, T16 and T17 the floorplan check, scan shift of all 33 chains (30,489 scan
+cells), shift-mode hold at all 3,257 and 4,433 scan inputs, four-state, flat timing, Gray buses,
+figures, channels and the SRAM clock pins passed, and on T17 the clock trees as well.
 
 The islands of the lane lie inside the bounding box of the registers of the units they serve on
 L13's placement (control island at 100.6, 48.0 um against the loop filter's and the register block's
@@ -131,39 +144,66 @@ SRAM clock pins
 Release 1.1's measurement found no SRAM clock pin over its limit (E3 at TT, worst 70.4 ps against
 the macros' 227 ps), so there was no miss to fix. T16 was measured at all three corners: every pin
 is within 227 ps, and the worst is ``u_histogram_sram6`` at 91.3 ps at TT, over the 60 ps bar that
-the check prints beside the limit. That bar is not a limit of the statement.
+the check prints beside the limit. That bar is not a limit of the statement. On T17 the same pin is
+the worst at every corner: 99.8 ps at SS, 91.2 ps at TT and 87.1 ps at FF.
 
-The miss
-========
+T16's miss
+==========
 
-The top's ``core_clk`` registers arrive between 329.0 ps and 430.5 ps at SS. The late end is the 32
+T16's ``core_clk`` registers arrive between 329.0 ps and 430.5 ps at SS. The late end is the 32
 read-data registers of row 5's histogram behind their clock gate. The gate balance of the tree
 stage put two ``BUFx2`` delay buffers ahead of the gate, and the second drives the gate and two
 sink buffers with 71.6 ps of slew. On the routed layout the gate's registers came out 70 ps after
 the median, where the estimate at global route had them within the window. In T16's flat analysis,
-with T16's parasitics kept, a ``BUFx4`` there gives 90.3 ps of skew and a ``BUFx6f`` 85.6 ps. The
-flow has no step yet that acts on a late gate after routing. The resize stage enlarges clock drivers
-only for register clock-pin slew, so adding gate clock pins, or the delay buffers of late gates, to
-its list is the next step, followed by the resize stage, sign-off and the own checks again.
+with T16's parasitics kept, a ``BUFx4`` there gives 90.3 ps of skew and a ``BUFx6f`` 85.6 ps. No
+stage of the flow acted on a late gate after routing: the resize stage enlarged clock drivers only
+for register clock-pin slew.
 
 Run T17: the late-gate rule
 ===========================
 
 The resize stage now also enlarges the driver at the clock pin of a ``core_clk`` gate whose
 registers arrive more than 30 ps after the median of the ungated registers at TT
-(``flow/eco_resize.tcl``). On T16's ECO-stage database it found one, row 5's histogram read-data
-gate at 44.2 ps, and chose a ``BUFx6f`` for its ``BUFx2`` delay buffer (27.3 ps after). Run T17 is
-``make build/edasich_cdr/6_final.gds`` in a clean clone of commit 8518abd with that change, on a copy
-of L13's and T16's stages, so only the resize stage and the stages after it ran (23:31 to 23:56
-UTC). On T17 the own clock-tree check reads 85.6 ps of ``core_clk`` skew at SS, partitions and
-SRAMs included (329.0 to 414.6 ps), and a full ``signoff run`` of the top gave 28 passed (setup +7.6 ps at SS, hold +14.6 ps at FF) and failed only ``levels`` and ``record``, since the copy held no sign-off report of the lane: ``levels`` found no run of the lane that judged its GDS, and without that report the top counted the partitions' power from their Liberty views (137.6 mW against the recorded 280.2 mW).
-The own checks that finished on T17 passed: flat timing, the clock trees and Gray buses at both corners, figures and the SRAM clock pins (worst 99.8 ps at SS, 91.2 ps at TT, within 227 ps); the scan shift, shift-mode hold, four-state and floorplan checks had not finished when this record was written. T17 has not been through ``make signoff`` with ``--record`` or ``signoff run
---release``, so release 2.0 is still T16 with its miss.
+(``flow/eco_resize.tcl``). On the ECO stage's database it finds one, row 5's histogram read-data
+gate at 44.2 ps, and chooses a ``BUFx6f`` for its ``BUFx2`` delay buffer (27.3 ps after). On T17
+the own clock-tree check reads 85.6 ps of ``core_clk`` skew at SS, partitions and SRAMs included
+(329.0 to 414.6 ps), and 57.7 ps at FF. Sign-off passed with setup +7.6 ps at SS and hold +14.6 ps
+at FF; the worst setup path is the same as T16's, the core reset synchronizer into the deskew
+control's realign count. A trial of the same rebuild, on a copy of the build in a clean clone
+before the change was committed, had given the same database; its sign-off could not pass
+``levels`` and ``record`` for want of the lane's sign-off report in the copy, and it is replaced by
+the make run above.
+
+The flow's own timing figures
+=============================
+
+T17's final summary reads setup +54.7 ps and hold -6.1 ps at SS (the hold on ``fec_ready`` into
+row 5's FEC output, from a reference register at 223 ps), against sign-off's +7.6 ps and +25.6 ps at
+SS. Two faults of the flow's scripts lie behind it, both found by loading T17's final database in
+the stage's order and then in sign-off's (``tests/port_reference_probe.tcl`` and the same script
+with the SDC first):
+
+- The final stage extracts parasitics and writes them out but never reads them back, so its report
+  times ideal wires: without parasitics the probe reads exactly +54.7 ps and -6.1 ps, and a mean
+  ``core_clk`` arrival of 238.3 ps against 338.1 ps extracted.
+- Every stage from the clock tree on reads the SDC before its parasitics, and ``at_mean_arrival``
+  picks each port's reference register from the arrivals it finds then. Chosen without wires, the
+  ``core_clk`` reference is ``row[0].u_fec_output.data[29]``, which arrives at 313.0 ps on the
+  extracted layout, 25.1 ps ahead of the mean, and the ``hclk`` reference 11.3 ps ahead of its
+  mean. With the SPEF read after the SDC, the probe reads setup +7.6 ps (sign-off's) and hold
+  +22.1 ps. With the parasitics read first, as sign-off does, T16 read setup +7.3 ps and hold
+  +25.8 ps, sign-off's setup slack for T16 exactly.
+
+Sign-off, the own checks and the hand-off SDC read parasitics before the SDC and are not affected.
+The tree, route, ECO, resize and threshold-swap stages repaired the ports against budgets shifted
+by up to 25 ps: optimistic for setup on the inputs and hold on the outputs, pessimistic for the
+other two. Sign-off found no miss either way. Mending both faults changes every stage from the clock tree on, so the layout would
+change; it is left to the next implementation of both levels.
 
 Not run
 =======
 
 No ECO used a spare, so the islands' routability, the hook-up of a spare flop and a replay of
-release 1.1's cone onto the spares are untested. ``make handoff`` was run on L13 and T16 (see the
+release 1.1's cone onto the spares are untested. ``make handoff`` was run on L13 and T17 (see the
 README). The layouts come from one build on this machine; a rebuild elsewhere may differ, as R1.1
 found.

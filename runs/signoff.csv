@@ -14,16 +14,16 @@ cdr_lane,synth_cells,26824
 cdr_lane,timed_endpoints,16496
 cdr_lane,wire_length_um,153490
 edasich_cdr,bench_throughput_gbps,425.079
-edasich_cdr,cell_area_um2,4040.86
+edasich_cdr,cell_area_um2,4040.93
 edasich_cdr,core_area_um2,95090.5
 edasich_cdr,die_area_um2,96645.1
 edasich_cdr,excepted_endpoints,4234
 edasich_cdr,exceptions,9
-edasich_cdr,hold_slack_ns,0.015811
+edasich_cdr,hold_slack_ns,0.014597
 edasich_cdr,max_delays_ns,0.7
 edasich_cdr,period_ns,0.888
-edasich_cdr,power_mw,280.2
-edasich_cdr,setup_slack_ns,0.007302
+edasich_cdr,power_mw,280.204
+edasich_cdr,setup_slack_ns,0.007609
 edasich_cdr,synth_cells,16842
 edasich_cdr,timed_endpoints,28990
-edasich_cdr,wire_length_um,241201
+edasich_cdr,wire_length_um,241238

@@ -8,11 +8,11 @@ hands the words to the core clock. The top (`edasich_cdr`) deskews the eight lan
 valid/ready word per core cycle for the FEC decoder, keeps an eye histogram of each lane in SRAM and
 has an AHB-Lite slave for configuration and histogram reads.
 
-![Routed top of run T16: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn, the 20 spare islands outlined in black](doc/images/edasich_cdr_routed.png)
+![Routed top of run T17: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn, the 20 spare islands outlined in black](doc/images/edasich_cdr_routed.png)
 
 `make pictures` draws `doc/images/edasich_cdr_routed.png` and `doc/images/cdr_lane_routed.png` from
 the final GDS with KLayout (`flow/gds_picture.py`), with each spare island outlined from the
-level's spare list. Both pictures are of release 2.0's layouts, runs T16 and L13.
+level's spare list. Both pictures are of release 2.0's layouts, runs T17 and L13.
 
 ## Releases
 
@@ -20,7 +20,7 @@ level's spare list. Both pictures are of release 2.0's layouts, runs T16 and L13
 |---|---|---|---|---|
 | 1.0 | b43f8ed | L11, T15 | the block as first signed off | signed off; no layout of it exists now and a rebuild gives another top (`runs/r1_1.rst`) |
 | 1.1 | 111889e | L11, E3 | release 1.0's routed top with the AHB error decode as a functional ECO | signed off; no layout of it exists now, as for 1.0 |
-| 2.0 | 5ff0b28 | L13, T16 | the AHB error decode in the RTL, spare-cell islands at both levels, both levels implemented again | SIGNOFF PASS and `signoff run --release` at both levels; **not signed off against the statement**: one own check misses (`core_clk` skew 101.5 ps against 100 ps) |
+| 2.0 | e76bf31 | L13, T17 | the AHB error decode in the RTL, spare-cell islands at both levels, both levels implemented again | signed off: SIGNOFF PASS from one `make -k -j2 signoff` and `signoff run --release` at both levels, every own check passed |
 
 Each release builds from its own commit. Releases 1.0 and 1.1 no longer match
 what such a build gives: run R1.1 rebuilt the lane exactly, but the top from release 1.0's inputs
@@ -32,15 +32,14 @@ power grid.
 
 ## Targets and results
 
-**Release 2.0 passes sign-off at both levels but misses one target.** One `make -k -j2 signoff` at
-commit 5ff0b28, on the `build/` that make had just built from the same committed inputs, gave
-SIGNOFF PASS for the lane partition (run L13, 27 passed) and for the top (run T16, 29 passed), and
-`signoff run --release` then passed at both levels (`runs/r2_0.rst`). Every own check passed except
-the top's `core_clk` skew, partitions and SRAMs included: 101.5 ps at SS against the statement's
-100 ps. Row 5's histogram read-data registers arrive 70 ps after the median, behind two delay
-buffers that the clock-gate balance put ahead of their gate, and no stage of the flow acts on a
-late gate after routing. The miss stands in `tb/pending`, so release 2.0 is not signed off against
-the statement, and releases 1.0 and 1.1 stand as they were.
+**Release 2.0 is signed off.** One `make -k -j2 signoff` at commit e76bf31, on the `build/` that
+make had built from the same committed inputs, gave SIGNOFF PASS for the lane partition (run L13, 27
+passed) and for the top (run T17, 29 passed), every own check passed, and `signoff run --release`
+then passed at both levels (`runs/r2_0.rst`). The top's first layout, T16, missed the statement's
+100 ps `core_clk` skew (101.5 ps at SS): row 5's histogram read-data registers arrived 70 ps after
+the median behind a delay buffer that the clock-gate balance put ahead of their gate. The resize
+stage now enlarges the driver at the clock pin of a late `core_clk` gate, and T17, that stage and
+the ones after it rebuilt by make, reads 85.6 ps.
 
 Each level carries spare-cell islands for metal-only fixes (specification, section "Spare cells"):
 492 cells in 20 islands at the top, sized so that release 1.1's fix fits in the islands at the AHB
@@ -49,28 +48,28 @@ fixed by query before global placement (`flow/spares.tcl`) and listed in the han
 
 The figures below come from sign-off (`signoff run`, every mode and corner, extracted parasitics,
 5% OCV) and from the project's own checks in `checks/`, run on the same layouts. Release 1.1's are
-those of runs L11 and E3, release 2.0's those of runs L13 and T16, all at commit 5ff0b28's record
+those of runs L11 and E3, release 2.0's those of runs L13 and T17, all at commit e76bf31's record
 (`runs/signoff.csv`, `runs/r2_0.rst`). Figures that rest on the typical-only SRAM views or on the
 partition's abstract are estimates.
 
-| target | limit | lane, release 1.1 (L11) | lane, release 2.0 (L13) | top, release 1.1 (E3) | top, release 2.0 (T16) | source |
+| target | limit | lane, release 1.1 (L11) | lane, release 2.0 (L13) | top, release 1.1 (E3) | top, release 2.0 (T17) | source |
 |---|---|---|---|---|---|---|
 | throughput, sustained | 425 Gb/s or more | | | 425.08 Gb/s | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | 7 | | | lane bench `+test=latency` |
-| setup slack, functional mode, every corner | 0 or more | +16.8 ps | +21.6 ps | +8.5 ps at SS | +7.3 ps at SS | sign-off `slack` |
-| setup slack, shift mode, every corner | 0 or more | +16.8 ps | +21.6 ps | +49.6 ps at SS | +104.2 ps at SS | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +5.3 ps (FF) | +7.1 ps (FF) | +10.6 ps (FF) | +15.8 ps (FF) | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 72.9 ps in the partition | 420.3 ps (slow), 266.3 ps (fast) | 430.5 ps (slow), 253.8 ps (fast) | own `clock_tree` |
-| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 3.1 ps | 93.4 ps (slow), 68.2 ps (fast) | **101.5 ps (slow), missed**; 58.5 ps (fast) | own `clock_tree` |
+| setup slack, functional mode, every corner | 0 or more | +16.8 ps | +21.6 ps | +8.5 ps at SS | +7.6 ps at SS | sign-off `slack` |
+| setup slack, shift mode, every corner | 0 or more | +16.8 ps | +21.6 ps | +49.6 ps at SS | +108.2 ps at SS | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +5.3 ps (FF) | +7.1 ps (FF) | +10.6 ps (FF) | +14.6 ps (FF) | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 74 ps in the partition | 72.9 ps in the partition | 420.3 ps (slow), 266.3 ps (fast) | 414.6 ps (slow), 252.9 ps (fast) | own `clock_tree` |
+| core_clk skew, partitions and SRAMs included | 100 ps or less | 4 ps | 3.1 ps | 93.4 ps (slow), 68.2 ps (fast) | 85.6 ps (slow), 57.7 ps (fast) | own `clock_tree` |
 | lane_clk insertion and skew, each partition | 350 ps, 80 ps | 255.9 ps, 35.5 ps (slow); 146.6 ps, 18.4 ps (fast) | 256.9 ps, 34.9 ps (slow); 148.4 ps, 19.5 ps (fast) | 258.9 ps, 35.6 ps (slow); 149.4 ps, 18.4 ps (fast), worst instance | 259.9 ps, 35.0 ps (slow); 151.3 ps, 19.5 ps (fast), worst instance | own `clock_tree` |
-| clock-pin slew at TT | 60 ps or less | met | 29.7 ps | 57.3 ps | 53.9 ps | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps or less | met | 29.7 ps | 57.3 ps | 54.1 ps | sign-off `clocks` |
 | Gray pointer bus delay and spread | 700 ps, 120 ps | 108.7 ps, 12.5 ps (slow); 56.1 ps, 7.0 ps (fast) | 112.5 ps, 18.2 ps (slow); 57.9 ps, 9.4 ps (fast) | as L11, in each instance | as L13, in each instance | own `gray_bus` |
-| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | | setup +8.5 ps (SS), hold +4.9 ps (FF) | setup +7.3 ps (SS), hold +21.2 ps (SS) and +6.7 ps (FF) | own `flat_timing` |
+| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | | setup +8.5 ps (SS), hold +4.9 ps (FF) | setup +7.6 ps (SS), hold +21.2 ps (SS) and +6.7 ps (FF) | own `flat_timing` |
 | static IR drop | 0.8% lane, 2.2% top | 0.40% | 0.54% VDD, 0.22% VSS | 1.54% VDD, 1.84% VSS | 1.54% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% (the floorplan check's 58 +- 2) | 58.6% | 58.7% | | | own `figures` |
 | top channels | 12 um or narrower | | | 2.97 um | 2.97 um | own `figures` |
 | SLVT share of cells | 32% or less | 0.1% | 0.1% | 0.6% | 0.6% | own `figures` |
-| slew, capacitance, port buffers | no violation | met | met | met | met (worst slew 50.8 ps into a partition's `scan_en` against 60) | sign-off `electrical` |
+| slew, capacitance, port buffers | no violation | met | met | met | met (worst slew 50.1 ps into a partition's `scan_en` against 60) | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
 | cells (planned, estimate) | about 27,000 and 16,400 | 26,809 | 26,809 and 99 spares | 16,413 of its own | 16,413 of its own and 492 spares, 230,885 with the partitions | sign-off `size`, stage summaries |
 | cell area | | 4,336.5 um2 with taps | 4,347.3 um2 with taps | 4,014.4 um2 | 4,040.9 um2, 65,848.8 um2 of macros | sign-off `placement` |
@@ -78,7 +77,7 @@ partition's abstract are estimates.
 
 ## What is closed and what is open
 
-Closed at this commit (release 2.0, runs L13 and T16):
+Closed at this commit (release 2.0, runs L13 and T17):
 - The AHB error decode is in `rtl/` and the top bench. The top's bench passes all runs, with the
   bus-error run among them, with 98.88% of lines and 98.51% of branches covered and 28 of 30
   mutants (20 of 20 in control logic) caught. `make bus_error_fails` shows the bus-error run failing
@@ -87,33 +86,36 @@ Closed at this commit (release 2.0, runs L13 and T16):
   and a review of the plan before the layout ran (design review, S1 to S12). Every stage summary
   counts the spares (99 and 492 from the spare stage to the final database), and the floorplan check
   fails a spare flop whose clock pin is on a clock tree (`make check_floorplan_fails`).
-- SIGNOFF PASS at both levels from one `make -k -j2 signoff`, and `signoff run --release` at both
-  levels.
-- Every own check on L13 and T16 but the one below: flat timing, the clock trees of the partition
-  and every `laneN_clk`, Gray buses, figures, channels, the SRAM clock pins at SS, TT and FF, the
-  floorplan check, the scan shift of all 33 chains (30,489 scan cells), shift-mode hold at every
-  scan input, and the four-state run.
-- `make handoff` wrote release 2.0's views of L13 and T16 into `build/handoff/release_2.0`, with
+- SIGNOFF PASS at both levels from one `make -k -j2 signoff` at commit e76bf31, and `signoff run
+  --release` at both levels.
+- Every own check on L13 and T17: flat timing, the clock trees of the partition and of every clock
+  at the top (`core_clk` skew 85.6 ps at SS), Gray buses, figures, channels, the SRAM clock pins at
+  SS, TT and FF, the floorplan check, the scan shift of all 33 chains (30,489 scan cells),
+  shift-mode hold at every scan input, and the four-state run. `tb/pending` is empty.
+- The resize stage enlarges the driver at the clock pin of a `core_clk` gate whose registers arrive
+  more than 30 ps after the median of the ungated registers at TT; on T17 it chose a `BUFx6f` for
+  the delay buffer ahead of row 5's histogram read-data gate, which closed T16's skew miss.
+- `make handoff` wrote release 2.0's views of L13 and T17 into `build/handoff/release_2.0`, with
   the spare lists (99 and 492 cells), and every stand-alone SDC matched the original on the same
-  layout within 0.0002 ps (`checks/handoff_sdc.tcl`, 12 files).
+  layout within 0.0005 ps (`checks/handoff_sdc.tcl`, 12 files).
 - The top's clock tree stage moves any `core_clk` register further than 60 um from its leaf driver
-  to the nearest leaf, the cause of R1.1's stop. T16's tree had none to move.
+  to the nearest leaf, the cause of R1.1's stop. T16's and T17's tree had none to move.
 - CI without release 1.1's steps: `.ci/run` passed in 9.7 minutes (583 s) in a clean clone of
   commit 4323177 with an empty HOME on an otherwise idle machine, and in 10.5 minutes (631 s) at
   commit 5ff0b28 with the top's sign-off running beside it.
 
 Open:
-- `core_clk` skew at the top: 101.5 ps at SS against 100 ps on T16 (`tb/pending`,
-  `runs/r2_0.rst`). At this commit, after release 2.0's figures, the resize stage also enlarges the
-  driver of a `core_clk` gate whose registers arrive more than 30 ps after the median at TT. Run
-  T17, that stage and the ones after it rebuilt on a copy of T16's build, reads 85.6 ps, and its
-  sign-off passed 28 checks and failed only `levels` and `record`, because the copy held no sign-off
-  report of the lane. `make signoff` at this commit rebuilds the top from its resize stage; that
-  run, with `--record`, the own checks, `signoff run --release` and `make handoff`, is still to be
-  made before release 2.0 can be signed off on T17.
-- SRAM clock pins: every pin of T16 is within its macro's 227 ps at every corner, but
-  `u_histogram_sram6` reads 91.3 ps at TT, over the 60 ps that the check prints beside the limit.
-  Sign-off does not judge macro clock pins.
+- The flow's own timing figures differ from sign-off's. T17's final summary reads setup +54.7 ps and
+  hold -6.1 ps at SS, where sign-off reads +7.6 ps and +25.6 ps. The final stage extracts parasitics
+  but never reads them back, so its report times ideal wires; and every stage from the clock tree on
+  reads the SDC before its parasitics, so `at_mean_arrival` picks each port's reference register
+  without wires (on T17 the `core_clk` one arrives 25.1 ps ahead of the mean). The repair stages thus
+  worked against port budgets shifted by up to 25 ps. Sign-off, the own checks and the hand-off SDC
+  read parasitics first and are not affected (`runs/r2_0.rst`, `tests/port_reference_probe.tcl`).
+  Mending the stages changes the layout, so it is left to the next implementation of both levels.
+- SRAM clock pins: every pin of T17 is within its macro's 227 ps at every corner, but
+  `u_histogram_sram6` reads 91.2 ps at TT (99.8 ps at SS), over the 60 ps that the check prints
+  beside the limit. Sign-off does not judge macro clock pins.
 - No fix has used a spare yet, so the islands' routability, the hook-up of a spare flop to a clock
   leaf and a replay of release 1.1's cone onto the spares are untested.
 - Releases 1.0 and 1.1 can't be rebuilt exactly, and no layout or view of either exists
