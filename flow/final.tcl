@@ -19,11 +19,19 @@ write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v
 
+# The report times the extracted wires, read back from the SPEF, since extraction alone does not
+# annotate the timer. The SDC follows them: at_mean_arrival picks each port's reference register
+# from the arrivals at the time the SDC is read, and without wires it chose one 25 ps ahead of
+# the mean on run T17. A set_load read after the parasitics is timed wrongly until they are read
+# again.
 set clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file rootname $::env(OUTPUT)]_slow.spef
+set spef [file rootname $::env(OUTPUT)]_slow.spef
+write_spef $spef
+read_spef $spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
 set parasitics_ready 1
 source $::env(FLOW_DIR)/report.tcl
