@@ -180,8 +180,8 @@ The flow's own timing figures
 T17's final summary reads setup +54.7 ps and hold -6.1 ps at SS (the hold on ``fec_ready`` into
 row 5's FEC output, from a reference register at 223 ps), against sign-off's +7.6 ps and +25.6 ps at
 SS. Two faults of the flow's scripts lie behind it, both found by loading T17's final database in
-the stage's order and then in sign-off's (``tests/port_reference_probe.tcl`` and the same script
-with the SDC first):
+the stage's order and then in sign-off's (``tests/port_reference_probe.tcl`` with ``ORDER`` set to
+``sdc_first`` and to ``parasitics_first``, on T17):
 
 - The final stage extracts parasitics and writes them out but never reads them back, so its report
   times ideal wires: without parasitics the probe reads exactly +54.7 ps and -6.1 ps, and a mean
@@ -189,15 +189,22 @@ with the SDC first):
 - Every stage from the clock tree on reads the SDC before its parasitics, and ``at_mean_arrival``
   picks each port's reference register from the arrivals it finds then. Chosen without wires, the
   ``core_clk`` reference is ``row[0].u_fec_output.data[29]``, which arrives at 313.0 ps on the
-  extracted layout, 25.1 ps ahead of the mean, and the ``hclk`` reference 11.3 ps ahead of its
-  mean. With the SPEF read after the SDC, the probe reads setup +7.6 ps (sign-off's) and hold
-  +22.1 ps. With the parasitics read first, as sign-off does, T16 read setup +7.3 ps and hold
-  +25.8 ps, sign-off's setup slack for T16 exactly.
+  extracted layout, 25.1 ps ahead of the mean of 338.1 ps, and the ``hclk`` reference at 425.8 ps,
+  11.3 ps ahead of its mean. With the SPEF read after the SDC, the probe reads setup +7.6 ps and
+  hold +22.1 ps. With the parasitics read first, as sign-off does, the references arrive at the
+  means (338.1 ps and 437.1 ps) and the probe reads setup +7.6 ps and hold +25.6 ps, sign-off's
+  figures at SS exactly. An earlier form of the probe gave setup +7.3 ps and hold +25.8 ps on T16
+  in that order, again sign-off's setup slack for T16.
 
 Sign-off, the own checks and the hand-off SDC read parasitics before the SDC and are not affected.
+At commit 5c52c75 the final stage reads its extraction back and the SDC after it, which mends the
+first fault for the summary: ``make -k -j2 signoff`` there remade both levels' final stages and GDS
+(the databases have the same checksums as before, and the GDS differ only in their date records),
+and the summaries read setup +7.6 ps and hold +25.6 ps at SS on T17 and +21.6 ps and +21.6 ps on
+L13 (94.4 ps of setup before), sign-off's setup slack at both levels.
 The tree, route, ECO, resize and threshold-swap stages repaired the ports against budgets shifted
 by up to 25 ps: optimistic for setup on the inputs and hold on the outputs, pessimistic for the
-other two. Sign-off found no miss either way. Mending both faults changes every stage from the clock tree on, so the layout would
+other two. Sign-off found no miss either way. Mending the second fault changes every stage from the clock tree on, so the layout would
 change; it is left to the next implementation of both levels.
 
 Not run

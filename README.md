@@ -98,6 +98,12 @@ Closed at this commit (release 2.0, runs L13 and T17):
 - `make handoff` wrote release 2.0's views of L13 and T17 into `build/handoff/release_2.0`, with
   the spare lists (99 and 492 cells), and every stand-alone SDC matched the original on the same
   layout within 0.0005 ps (`checks/handoff_sdc.tcl`, 12 files).
+- The final stage's summary reads the extracted parasitics back and the SDC after them (commit
+  5c52c75). It had timed ideal wires, with T17 at setup +54.7 ps and hold -6.1 ps at SS; it now
+  reads +7.6 ps and +25.6 ps on T17 and +21.6 ps and +21.6 ps on L13, sign-off's setup slack at
+  both levels. `make -k -j2 signoff` at that commit remade both final stages and GDS from the same
+  databases (same checksums; the GDS differ only in their date records) and gave SIGNOFF PASS at
+  both levels again.
 - The top's clock tree stage moves any `core_clk` register further than 60 um from its leaf driver
   to the nearest leaf, the cause of R1.1's stop. T16's and T17's tree had none to move.
 - CI without release 1.1's steps: `.ci/run` passed in 9.7 minutes (583 s) in a clean clone of
@@ -105,14 +111,12 @@ Closed at this commit (release 2.0, runs L13 and T17):
   commit 5ff0b28 with the top's sign-off running beside it.
 
 Open:
-- The flow's own timing figures differ from sign-off's. T17's final summary reads setup +54.7 ps and
-  hold -6.1 ps at SS, where sign-off reads +7.6 ps and +25.6 ps. The final stage extracts parasitics
-  but never reads them back, so its report times ideal wires; and every stage from the clock tree on
-  reads the SDC before its parasitics, so `at_mean_arrival` picks each port's reference register
-  without wires (on T17 the `core_clk` one arrives 25.1 ps ahead of the mean). The repair stages thus
-  worked against port budgets shifted by up to 25 ps. Sign-off, the own checks and the hand-off SDC
-  read parasitics first and are not affected (`runs/r2_0.rst`, `tests/port_reference_probe.tcl`).
-  Mending the stages changes the layout, so it is left to the next implementation of both levels.
+- The flow's repair stages time the ports against shifted budgets. Every stage from the clock tree
+  to the threshold swaps reads the SDC before its parasitics, so `at_mean_arrival` picks each
+  port's reference register on arrivals without wires: on T17 the `core_clk` one arrives 25.1 ps
+  ahead of the mean, the `hclk` one 11.3 ps. Sign-off, the own checks and the hand-off SDC read
+  parasitics first and are not affected (`runs/r2_0.rst`, `tests/port_reference_probe.tcl`).
+  Mending those stages changes the layout, so it is left to the next implementation of both levels.
 - SRAM clock pins: every pin of T17 is within its macro's 227 ps at every corner, but
   `u_histogram_sram6` reads 91.2 ps at TT (99.8 ps at SS), over the 60 ps that the check prints
   beside the limit. Sign-off does not judge macro clock pins.
@@ -169,7 +173,7 @@ installed flow (`$FLOW_HOME/platforms/asap7`), used by path.
 | `model/` | Python reference model, its tests and the vector generator |
 | `tb/` | lane and top benches, `tb/pending` |
 | `eco/` | release 1.1's RTL change as a patch against release 1.0's `rtl/`, which `make bus_error_fails` reverses |
-| `tests/` | vectors written by `model/make_vectors.py` (`tests/cases/`) and the floorplan check's spare-clock fault |
+| `tests/` | vectors written by `model/make_vectors.py` (`tests/cases/`), the floorplan check's spare-clock fault and the port-reference probe |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the GDS's DEF copy and the floorplan check |
 | `checks/`, `mk/` | the project's own checks and their make targets |
