@@ -201,7 +201,9 @@ At commit 5c52c75 the final stage reads its extraction back and the SDC after it
 first fault for the summary: ``make -k -j2 signoff`` there remade both levels' final stages and GDS
 (the databases have the same checksums as before, and the GDS differ only in their date records),
 and the summaries read setup +7.6 ps and hold +25.6 ps at SS on T17 and +21.6 ps and +21.6 ps on
-L13 (94.4 ps of setup before), sign-off's setup slack at both levels.
+L13 (94.4 ps of setup before), sign-off's setup slack at both levels. Sign-off passed again there
+at both levels (27 and 29), every own check passed, and ``signoff run --release`` passed at both
+levels at commit 296f013 (28 and 30).
 The tree, route, ECO, resize and threshold-swap stages repaired the ports against budgets shifted
 by up to 25 ps: optimistic for setup on the inputs and hold on the outputs, pessimistic for the
 other two. Sign-off found no miss either way. Mending the second fault changes every stage from the clock tree on, so the layout would

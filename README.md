@@ -103,12 +103,15 @@ Closed at this commit (release 2.0, runs L13 and T17):
   reads +7.6 ps and +25.6 ps on T17 and +21.6 ps and +21.6 ps on L13, sign-off's setup slack at
   both levels. `make -k -j2 signoff` at that commit remade both final stages and GDS from the same
   databases (same checksums; the GDS differ only in their date records) and gave SIGNOFF PASS at
-  both levels again.
+  both levels again, with every own check; `signoff run --release` passed at both levels again at
+  commit 296f013 (lane 28, top 30).
 - The top's clock tree stage moves any `core_clk` register further than 60 um from its leaf driver
   to the nearest leaf, the cause of R1.1's stop. T16's and T17's tree had none to move.
 - CI without release 1.1's steps: `.ci/run` passed in 9.7 minutes (583 s) in a clean clone of
   commit 4323177 with an empty HOME on an otherwise idle machine, and in 10.5 minutes (631 s) at
-  commit 5ff0b28 with the top's sign-off running beside it.
+  commit 5ff0b28 with the top's sign-off running beside it. In clean clones with an empty HOME it
+  passed at commit 7e5586b in 9.5 minutes (571 s) and at commit 296f013 in 12.6 minutes (755 s),
+  the latter with both levels' release runs beside it.
 
 Open:
 - The flow's repair stages time the ports against shifted budgets. Every stage from the clock tree
