@@ -67,6 +67,19 @@ $(SUMS)/%.sum: %
 	@md5sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Each tool's fingerprint (flow/fingerprint.py: the binary behind its wrapper, its MD5, version and
+# libraries) is an input of every stage that runs the tool, rewritten only when it changes, so a
+# changed tool remakes its stages. Each stage records the fingerprints and the machine's processor,
+# which is no input, in its _tools.txt (flow/stage_record.sh).
+export SUMS
+tool_fp = $(patsubst %,$(SUMS)/tool_%.fp,$(1))
+stage = flow/stage_record.sh $@ $(1) --
+
+$(SUMS)/tool_%.fp: FORCE
+	@mkdir -p $(@D)
+	@python3 flow/fingerprint.py tool $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(SUMS)/make_%.var: FORCE
 	@mkdir -p $(@D)
 	@echo '$($*)' > $@.new
@@ -83,16 +96,16 @@ KEEP_IF_SAME = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1);
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp ;
-$(LANE)/1_synth.stamp: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS))
+$(LANE)/1_synth.stamp: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS)) $(call tool_fp,yosys yosys-abc)
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
 	touch $@
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp ;
-$(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS))
+$(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS)) $(call tool_fp,yosys yosys-abc)
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
 	touch $@
 
@@ -100,13 +113,13 @@ $(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_
 # Every stage follows the shared loader, its level's settings and constraints, and the pinned
 # thread count.
 LOAD := flow/load.tcl
-STAGE_DEPS = $(call sum,$(LOAD) flow/settings_%.tcl constraints/%.sdc) $(SUMS)/make_THREADS.var
+STAGE_DEPS = $(call sum,$(LOAD) flow/settings_%.tcl constraints/%.sdc) $(SUMS)/make_THREADS.var $(call tool_fp,openroad)
 ROUTE_DEPS = $(STAGE_DEPS) $(SUMS)/make_ROUTE_THREADS.var
 LANE_DEPS := $(subst %,cdr_lane,$(STAGE_DEPS))
 TOP_DEPS := $(subst %,edasich_cdr,$(STAGE_DEPS))
 
 $(LANE)/2_1_floorplan.odb: $(LANE)/1_synth.v $(call sum,flow/floorplan_partition.tcl) $(LANE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_partition.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_partition.tcl
 
 # The top follows the partition's views by content: the abstract sets its floorplan and the
 # timing views its clock tree and repair, so a rebuilt partition with unchanged views leaves
@@ -125,62 +138,62 @@ $(TOP)/lane_timing.copy: $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib 
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(call sum,flow/floorplan_top.tcl) $(TOP_DEPS) $(TOP)/lane_abstract.copy \
 		| $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/floorplan_top.tcl
 
 build/%/2_2_tapcell.odb: build/%/2_1_floorplan.odb $(call sum,flow/tapcell.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/tapcell.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/tapcell.tcl
 
 $(LANE)/2_3_pdn.odb: $(LANE)/2_2_tapcell.odb $(call sum,flow/pdn_partition.tcl) $(LANE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_partition.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/pdn_partition.tcl
 
 $(TOP)/2_3_pdn.odb: $(TOP)/2_2_tapcell.odb $(call sum,flow/pdn_top.tcl) $(TOP_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/pdn_top.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/pdn_top.tcl
 
 # Scan flops, before placement
 build/%/2_4_scan.odb: build/%/2_3_pdn.odb $(call sum,flow/scan_swap.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/scan_swap.tcl
 
 # Spare-cell islands, fixed before placement and after the scan swap, so that their flops stay
 # off the chains
 build/%/2_5_spares.odb: build/%/2_4_scan.odb $(call sum,flow/spares.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/spares.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/spares.tcl
 
 # Placement, with the chains stitched on the global placement
 build/%/3_1_global_place.odb: build/%/2_5_spares.odb $(call sum,flow/global_place.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/global_place.tcl
 
 build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb $(call sum,flow/scan_stitch.tcl flow/scan_chains_%.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/scan_stitch.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/scan_stitch.tcl
 
 build/%/3_3_resize.odb: build/%/3_2_scan_stitch.odb $(call sum,flow/resize.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/resize.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/resize.tcl
 
 build/%/3_place.odb: build/%/3_3_resize.odb $(call sum,flow/detail_place.tcl flow/report.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/detail_place.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/detail_place.tcl
 
 # Clock trees and routing
 # Repair from the clock tree on loads the slow and the fast corner.
 $(TOP)/4_cts.odb: $(TOP)/lane_timing.copy
 
 build/%/4_cts.odb: build/%/3_place.odb $(call sum,flow/cts.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
-	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/cts.tcl
 
 # The top hangs its partition and SRAM clock pins from the register tree at their targets.
 $(TOP)/4_1_clock_sinks.odb: $(TOP)/4_cts.odb $(call sum,flow/clock_sinks.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(TOP_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/clock_sinks.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/clock_sinks.tcl
 
 $(TOP)/5_1_global_route.odb: $(TOP)/4_1_clock_sinks.odb $(call sum,flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl) $(TOP_DEPS)
-	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
 build/%/5_1_global_route.odb: build/%/4_cts.odb $(call sum,flow/global_route.tcl flow/clock_procs.tcl flow/report.tcl) $(STAGE_DEPS)
-	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/global_route.tcl
 
 build/%/5_2_route.odb: build/%/5_1_global_route.odb $(call sum,flow/detail_route.tcl) $(ROUTE_DEPS)
-	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
+	INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) $(call stage,openroad) openroad -exit -no_splash -no_init -threads $(ROUTE_THREADS) \
 		-log $(@:.odb=.log) flow/detail_route.tcl
 
 build/%/5_3_eco.odb: build/%/5_2_route.odb $(call sum,flow/eco.tcl flow/clock_procs.tcl) $(ROUTE_DEPS)
-	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+	CORNERS="slow fast" INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) $(call stage,openroad) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco.tcl
 	touch $@
 
@@ -189,8 +202,8 @@ build/%/5_3_eco.odb: build/%/5_2_route.odb $(call sum,flow/eco.tcl flow/clock_pr
 # A design that an ECO stage passes through is copied with its date cut to the second, older
 # than its input, so each ECO stage touches its output.
 build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(STAGE_DEPS)
-	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
 
 # The top's clock ECO (flow/clock_eco.tcl) is not in the chain: on run T13 its route kept 634
@@ -202,16 +215,16 @@ build/%/5_4_eco_swap.odb: build/%/5_3_eco.odb $(call sum,flow/eco_swap.tcl) $(ST
 # whole design moves setup by some picoseconds: on run T14 the ECO stage's route lost the 10 ps of
 # margin that its repair had left.
 $(TOP)/5_4_eco_resize.odb: $(TOP)/5_3_eco.odb $(call sum,flow/eco_resize.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
-	CORNER=typical PHASE=CLOCK INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_clock.log) flow/eco_resize.tcl
-	CORNERS="slow fast" PHASE=SLEW INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_slew.log) flow/eco_resize.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+	CORNER=typical PHASE=CLOCK INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_clock.log) flow/eco_resize.tcl
+	CORNERS="slow fast" PHASE=SLEW INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_slew.log) flow/eco_resize.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) $(call stage,openroad) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/eco_resize.tcl
-	CORNER=typical PHASE=CHECK INPUT=$@ OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_check.log) flow/eco_resize.tcl
+	CORNER=typical PHASE=CHECK INPUT=$@ OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_check.log) flow/eco_resize.tcl
 	touch $@
 
 $(TOP)/5_5_eco_swap.odb: $(TOP)/5_4_eco_resize.odb $(call sum,flow/eco_swap.tcl) $(TOP_DEPS)
-	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_choose.log) flow/eco_swap.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/eco_swap.tcl
 	touch $@
 
 # The resize stage's check must fail where a register clock pin misses at the typical corner: here
@@ -229,16 +242,16 @@ eco_resize_check_fails: $(TOP)/5_3_eco.odb
 clock_eco: $(TOP)/5_4_clock_eco.odb
 
 $(TOP)/5_4_clock_eco.odb: $(TOP)/5_3_eco.odb $(call sum,flow/clock_eco.tcl flow/clock_sink_procs.tcl flow/clock_procs.tcl) $(subst %,edasich_cdr,$(ROUTE_DEPS))
-	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=_choose.log) flow/clock_eco.tcl
-	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -no_init \
+	CORNERS="slow fast" PHASE=CHOOSE INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=_choose.log) flow/clock_eco.tcl
+	CORNERS="slow fast" PHASE=APPLY INPUT=$< OUTPUT=$@ THREADS=$(ROUTE_THREADS) $(call stage,openroad) openroad -exit -no_splash -no_init \
 		-threads $(ROUTE_THREADS) -log $(@:.odb=.log) flow/clock_eco.tcl
 	touch $@
 
 $(TOP)/6_final.odb: $(TOP)/5_5_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(TOP_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 build/%/6_final.odb: build/%/5_4_eco_swap.odb $(call sum,flow/final.tcl flow/report.tcl) $(STAGE_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.odb=.log) flow/final.tcl
 
 # GDS from the final DEF and the kit's cell layouts
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
@@ -247,12 +260,12 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 # The GDS writer reads a copy of the DEF without the router's short path-end stubs, which it
 # would draw shorter than the database holds them (flow/def_for_gds.py).
-build/%/6_final.gds: build/%/6_final.odb $(call sum,flow/def_for_gds.py)
+build/%/6_final.gds: build/%/6_final.odb $(call sum,flow/def_for_gds.py) $(call tool_fp,klayout python3)
 	python3 flow/def_for_gds.py $(@D)/6_final.def $(@D)/6_final_gds.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --reference-dir $(abspath $(@D)) \
 		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(GDS_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final_gds.def \
+	GDS_ALLOW_EMPTY='fake.*' $(call stage,klayout+python3) klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final_gds.def \
 		-rd in_files="$(CELL_GDS) $(GDS_BLOCKS)" -rd seal_file="" -rd out_file=$@ \
 		-rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_final_gds.log 2>&1
@@ -271,10 +284,10 @@ LANE_VIEWS ?= 6_final
 views: $(LANE)/cdr_lane.lef $(LANE)/cdr_lane_slow.lib $(LANE)/cdr_lane_typical.lib $(LANE)/cdr_lane_fast.lib
 
 $(LANE)/cdr_lane_%.lib: $(LANE)/$(LANE_VIEWS).odb $(call sum,flow/views.tcl) $(LANE_DEPS) $(SUMS)/make_LANE_VIEWS.var
-	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
+	CORNER=$* INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
 
 $(LANE)/cdr_lane.lef: $(LANE)/$(LANE_VIEWS).odb $(call sum,flow/abstract.tcl) $(LANE_DEPS) $(SUMS)/make_LANE_VIEWS.var
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
 
 # Bump feed points for the top's drop analysis, generated from its grid and committed
 signoff/edasich_cdr_bumps.toml: $(TOP)/2_3_pdn.odb $(call sum,flow/bumps.tcl)
@@ -326,10 +339,10 @@ HANDOFF := build/handoff
 # The top's own views for the chip: its abstract and a timing view of each corner, written from
 # the routed top as the partition's are, each corner in a session of its own.
 $(TOP)/edasich_cdr_%.lib: $(TOP)/6_final.odb $(call sum,flow/views.tcl) $(TOP_DEPS)
-	CORNER=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
+	CORNER=$* INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.lib=.log) flow/views.tcl
 
 $(TOP)/edasich_cdr.lef: $(TOP)/6_final.odb $(call sum,flow/abstract.tcl) $(TOP_DEPS)
-	INPUT=$< OUTPUT=$@ $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
+	INPUT=$< OUTPUT=$@ $(call stage,openroad) $(OPENROAD) -log $(@:.lef=_lef.log) flow/abstract.tcl
 
 # Stand-alone SDC and SPEF of each level, mode and corner
 # Both levels' SDC count their port budgets from the registers' mean clock arrival through a

@@ -24,7 +24,13 @@ report_inputs = CORNER=$(1) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF) 
 .PHONY: reports_fail flat_timing_fails clock_tree_fails gray_bus_fails figures_fails sram_clock_pins_fails
 .PHONY: instance_tables instance_tables_fails
 
-reports: flat_timing clock_tree gray_bus figures sram_clock_pins
+reports: flat_timing clock_tree gray_bus figures sram_clock_pins report_tools
+
+# The reports' tools and the machine, as each stage records them (flow/stage_record.sh)
+.PHONY: report_tools
+report_tools: $(call tool_fp,sta openroad)
+	mkdir -p $(REPORT_DIR)
+	{ cat $^; python3 flow/fingerprint.py machine; } > $(REPORT_DIR)/tools.txt
 
 # Flat setup and hold: slow corner for both, fast for hold
 flat_timing: flat_timing_slow flat_timing_fast
