@@ -94,18 +94,25 @@ FORCE:
 # with its date, and the stages after it stay as they are.
 KEEP_IF_SAME = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
+# Yosys runs some passes on a pool of threads, one a core unless YOSYS_MAX_THREADS says otherwise,
+# and so the top's netlist came out different on every run from the same inputs: three runs on one
+# machine gave three netlists, none of them release 2.0's, each with the same cells of each type but
+# a few hundred buffers and wires numbered in another order. With one thread, three runs gave one
+# netlist (runs/r2_0_rebuild.rst). Synthesis is pinned to one thread, and the count is an input.
+SYNTH_THREADS := 1
+SYNTH_DEPS = $(call tool_fp,yosys yosys-abc) $(SUMS)/make_SYNTH_THREADS.var
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.stamp ;
-$(LANE)/1_synth.stamp: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS)) $(call tool_fp,yosys yosys-abc)
+$(LANE)/1_synth.stamp: $(call sum,$(call rtl_of,designs/cdr_lane.json) designs/cdr_lane.json $(SYNTH_SCRIPTS)) $(SYNTH_DEPS)
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	YOSYS_MAX_THREADS=$(SYNTH_THREADS) ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
 	touch $@
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp ;
-$(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS)) $(call tool_fp,yosys yosys-abc)
+$(TOP)/1_synth.stamp: $(call sum,$(call rtl_of,design.json) design.json $(SYNTH_SCRIPTS)) $(SYNTH_DEPS)
 	mkdir -p $(@D)
-	ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
+	YOSYS_MAX_THREADS=$(SYNTH_THREADS) ABC_PERIOD=888 OUTPUT=$(@D)/1_synth.v.new $(call stage,yosys+yosys-abc) yosys -q -l $(@D)/1_synth.log -c flow/synth.tcl
 	$(call KEEP_IF_SAME,$(@D)/1_synth.v)
 	touch $@
 

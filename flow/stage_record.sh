@@ -15,6 +15,7 @@ base=${target%.*}
 record=${base}_tools.txt
 {
     echo "stage $target"
+    echo "threads openroad ${THREADS:-unset} yosys ${YOSYS_MAX_THREADS:-unset}"
     for tool in ${tools//+/ }; do
         cat "$sums/tool_$tool.fp"
     done
