@@ -94,11 +94,11 @@ FORCE:
 # with its date, and the stages after it stay as they are.
 KEEP_IF_SAME = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script
-# Yosys runs some passes on a pool of threads, one a core unless YOSYS_MAX_THREADS says otherwise,
-# and so the top's netlist came out different on every run from the same inputs: three runs on one
-# machine gave three netlists, none of them release 2.0's, each with the same cells of each type but
-# a few hundred buffers and wires numbered in another order. With one thread, three runs gave one
-# netlist (runs/r2_0_rebuild.rst). Synthesis is pinned to one thread, and the count is an input.
+# The top's netlist came out different on every run from the same inputs: the order in which Yosys
+# leaves cells and wires, and so write_verilog's numbering of private names, followed the thread
+# count, the process's environment and its address layout (runs/r2_0_rebuild.rst). flow/synth.tcl
+# now names and sorts them before writing, which gave one netlist of each level under all four
+# variants tried; the thread count is pinned too, as an input.
 SYNTH_THREADS := 1
 SYNTH_DEPS = $(call tool_fp,yosys yosys-abc) $(SUMS)/make_SYNTH_THREADS.var
 

@@ -95,4 +95,19 @@ dict for {name count} $counts {
 puts $summary "cells_without_buffers_ties [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]"
 close $summary
 
+# Canonical order
+# Some passes leave the module's cells and wires in an order that follows the heap's layout, which
+# the thread count, the process's environment and its address layout change, and write_verilog
+# numbers the private names (_NNNNN_) in that order: the top's netlist came out different under
+# each, with the same cells of each type and a few hundred buffers and wires numbered otherwise.
+# Each private cell and wire is therefore named from the public wires around it (autoname, which
+# leaves none unnamed), the module is sorted by those names, and the names are made private again
+# in that order, so that write_verilog numbers them by it. Public names, the registers' among
+# them, are kept.
+setattr -set canonical_private 1 w:\$* c:\$*
+autoname
+select -assert-none w:\$* c:\$*
+sort
+yosys rename -hide a:canonical_private
+setattr -unset canonical_private
 write_verilog -noattr -noexpr -nohex -nodec $::env(OUTPUT)
