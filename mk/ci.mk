@@ -19,7 +19,7 @@ ci:
 ci_steps: function_top flow_early side_steps
 
 side_steps:
-	nice -n $(SIDE_PRIORITY) $(MAKE) function_lane bus_error bus_error_fails four_state four_state_fails \
+	nice -n $(SIDE_PRIORITY) $(MAKE) function_lane bus_error bus_error_fails four_state four_state_fails synth_repeat \
 		marker_realign marker_realign_fails histogram_clear histogram_clear_fails test_model
 
 test_model:
