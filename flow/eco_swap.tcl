@@ -43,23 +43,55 @@ if {$::env(PHASE) eq "CHOOSE"} {
         foreach inst [$block getInsts] {
             dict set masters [$inst getName] [[$inst getMaster] getName]
         }
-        repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
-            -skip_buffering -skip_buffer_removal -skip_last_gasp
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            set master [[$inst getMaster] getName]
-            if {![dict exists $masters $name]} {
-                error "the repair added $name; only threshold swaps are allowed here"
+        # The repair's threshold move takes any cell of the same function and outline as a twin:
+        # on run T18 it gave a hold buffer (HB2xp67, R) a BUFx2 of the SL threshold in its place,
+        # which takes out the hold delay that the ECO stage put there. Each round's changes that
+        # are not a threshold swap are undone, those cells are held, and the repair runs again, up
+        # to five rounds; the swaps of the last round are kept.
+        set held {}
+        for {set round 1} {$round <= 5} {incr round} {
+            repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+                -skip_buffering -skip_buffer_removal -skip_last_gasp
+            set chosen {}
+            set other {}
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                set master [[$inst getMaster] getName]
+                if {![dict exists $masters $name]} {
+                    error "the repair added $name; only threshold swaps are allowed here"
+                }
+                set old [dict get $masters $name]
+                if {$master eq $old} continue
+                regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+                regsub {_ASAP7_75t_(R|L|SL)$} $master {} new_base
+                if {$old_base ne $new_base} {
+                    lappend other [list $name $old $master]
+                } else {
+                    lappend chosen [list $name $master]
+                }
             }
-            set old [dict get $masters $name]
-            if {$master eq $old} continue
-            regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
-            regsub {_ASAP7_75t_(R|L|SL)$} $master {} new_base
-            if {$old_base ne $new_base} {
-                error "the repair changed $name from $old to $master, which is not a threshold swap"
+            if {[llength $other] == 0} {
+                break
             }
-            lappend chosen [list $name $master]
+            set db [ord::get_db]
+            foreach change [concat $other $chosen] {
+                set name [lindex $change 0]
+                set inst [$block findInst $name]
+                $inst swapMaster [$db findMaster [dict get $masters $name]]
+            }
+            foreach change $other {
+                lassign $change name old master
+                puts "round $round: the repair changed $name from $old to $master, which is not a threshold swap; undone and held"
+                lappend held $name
+                [$block findInst $name] setDoNotTouch 1
+            }
+            set chosen {}
+            puts [format "round %d undone: setup %.1f ps" $round [expr {[sta::worst_slack_cmd max] * 1e12}]]
         }
+        if {[llength $other] > 0} {
+            error "after five rounds the repair still changes cells other than by threshold"
+        }
+        puts "[llength $held] cells held from the repair"
     }
     set file [open $swaps w]
     foreach swap $chosen {
