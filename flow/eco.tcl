@@ -5,17 +5,25 @@
 # again on the global route's guides, the repaired nets on their new ones.
 source $::env(FLOW_DIR)/load.tcl
 set clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/clock_procs.tcl
 set block [ord::get_db_block]
 
-# Extracted parasitics for both corners
+# Extracted parasitics for both corners, and the SDC after them
 # The platform has one set of extraction rules, so both corners read the same SPEF.
+# at_mean_arrival picks each port's reference register from the arrivals at the time the SDC is
+# read, so the SDC is read once the wires are, as in the final stage and in sign-off: read before
+# them, it chose a core_clk register 25 ps ahead of the mean on run T17, and on run T18 this
+# stage's repair left the fec_ready paths 14.9 ps short at SS by sign-off's reference. A set_load
+# read after the parasitics is timed wrongly until they are read again.
 set spef $build/eco.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $spef
 }

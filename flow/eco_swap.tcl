@@ -10,21 +10,29 @@
 # nothing to swap, the routed design passes through.
 source $::env(FLOW_DIR)/load.tcl
 set clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set swaps $build/eco_swaps.txt
 # A cell swap tells the global router which nets changed, which needs its grid.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 
+# The SDC is read after the extracted wires, as in the ECO stage (flow/eco.tcl), so that each
+# port's reference register is the one that sign-off chooses.
 proc extracted_figures {} {
     global build corners platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/eco_swap.spef
     foreach corner $corners {
         read_spef -corner $corner $build/eco_swap.spef
+    }
+    if {![info exists ::sdc_read]} {
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+        foreach corner $corners {
+            read_spef -corner $corner $build/eco_swap.spef
+        }
+        set ::sdc_read 1
     }
     return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
