@@ -17,8 +17,11 @@ Releases
    =======  ========  =============================================================================
    1.0      b43f8ed   the block as first signed off (runs L11 and T15)
    1.1      111889e   release 1.0's routed top with a functional ECO in the AHB slave (run E3)
-   2.0      e76bf31   the AHB change of release 1.1 in the RTL, spare-cell islands at both levels,
-                      both levels implemented again (runs L13 and T17)
+   2.0      f26bf9e   the AHB change of release 1.1 in the RTL, spare-cell islands at both levels,
+                      both levels implemented again: first built at e76bf31 (runs L13 and T17,
+                      whose files no longer exist), rebuilt from an empty ``build/`` at f26bf9e
+                      with a canonical netlist order (runs L14 and T18), whose views make
+                      ``handoff`` writes
    =======  ========  =============================================================================
 
 Release 1.1 changes the AHB slave's answer in two cases: a transfer to an address that maps to
@@ -27,7 +30,9 @@ OKAY (interface document, section "Changes from release 1.0"). Software that swe
 address window must allow for the ERROR response on release 1.1 and later. Release 2.0 keeps
 release 1.0's outline, pins and pin order, partitions and power grid, so a floorplan and supply
 made for release 1.0 serve it. Its cells, clock trees and scan chains are new, and its timing views,
-SPEF and netlist replace release 1.0's.
+SPEF and netlist replace release 1.0's. The rebuild of release 2.0 (L14 and T18) has the same RTL,
+constraints, outline, pins, pin order, partitions and power grid as L13 and T17, and other
+placements, trees and routes; its views replace any of L13 and T17 that a chip team kept.
 
 Releases 1.0 and 1.1 build from their own commits, but no layout or view of either exists now: the
 build that made them is gone, and run R1.1 (``runs/r1_1.rst``) made a different top from the same
@@ -100,26 +105,26 @@ Clocks
 each ``laneN_clk`` (903 ps) on the west edge beside its partition. They are asynchronous to each
 other. The port budgets count from each clock's mean arrival at its registers, so a chip clock tree
 that balances the block against its neighbours must allow for the block's own insertion, given below
-from the block's clock pin to its registers (own clock-tree check, run T17, extracted). The
-``core_clk`` spread at the slow corner is 85.6 ps, within the statement's 100 ps.
+from the block's clock pin to its registers (own clock-tree check, run T18, extracted). The
+``core_clk`` spread at the slow corner is 77.7 ps, within the statement's 100 ps (85.6 ps on T17).
 
-.. table:: Clock insertion of the block (T17)
+.. table:: Clock insertion of the block (T18)
 
    ===========================  ================  ==========================  ==========================
    clock                        sinks             slow, min and max (ps)      fast, min and max (ps)
    ===========================  ================  ==========================  ==========================
-   ``core_clk``, every sink     4,333             329.0, 414.6                195.3, 252.9
-   ``core_clk`` in ``u_lane0``  85                372.0, 375.0                230.6, 233.9
-   ``core_clk`` in ``u_lane1``  85                359.2, 362.2                215.9, 219.2
-   ``core_clk`` in ``u_lane2``  85                366.2, 369.3                218.9, 222.2
-   ``core_clk`` in ``u_lane3``  85                366.3, 369.3                216.9, 220.2
-   ``core_clk`` in ``u_lane4``  85                373.3, 376.4                229.6, 232.8
-   ``core_clk`` in ``u_lane5``  85                376.1, 379.2                229.1, 232.4
-   ``core_clk`` in ``u_lane6``  85                399.8, 402.9                242.6, 245.9
-   ``core_clk`` in ``u_lane7``  85                384.4, 387.5                247.0, 250.3
-   ``hclk``                     1,064             381.7, 502.3                244.9, 331.1
-   ``lane2_clk``                3,212             224.9, 259.9                131.8, 151.3
-   every other ``laneN_clk``    3,212 each        224.8, 259.7 or 259.8       131.7, 151.2
+   ``core_clk``, every sink     4,333             334.5, 412.3                199.0, 255.1
+   ``core_clk`` in ``u_lane0``  85                364.5, 367.3                225.0, 228.0
+   ``core_clk`` in ``u_lane1``  85                382.8, 385.6                230.1, 233.0
+   ``core_clk`` in ``u_lane2``  85                380.1, 382.9                225.6, 228.5
+   ``core_clk`` in ``u_lane3``  85                369.9, 372.7                216.7, 219.7
+   ``core_clk`` in ``u_lane4``  85                364.1, 366.9                216.3, 219.2
+   ``core_clk`` in ``u_lane5``  85                368.9, 371.7                223.2, 226.2
+   ``core_clk`` in ``u_lane6``  85                387.4, 390.2                240.8, 243.8
+   ``core_clk`` in ``u_lane7``  85                400.1, 402.9                247.3, 250.2
+   ``hclk``                     1,064             382.8, 499.1                246.7, 326.5
+   ``lane2_clk``                3,212             225.5, 258.6                132.3, 151.3
+   every other ``laneN_clk``    3,212 each        225.4, 258.4 or 258.5       132.2 or 132.3, 151.3
    ===========================  ================  ==========================  ==========================
 
 The ``core_clk`` figures cover every sink of the clock at the top: the top's registers, the 24 SRAM
@@ -197,9 +202,9 @@ generated by ``flow/bumps.tcl``):
   carries a column (21.6 um apart).
 
 The block's static drop limit is 2.2% of the 3% budget per rail, and the partition's 0.8% is the
-rest. Run T17 reads 1.54% on VDD and 1.84% on VSS (12.9 mV). Power at the workload is 280.2 mW in run
-T17, with each partition at the 17.8 mW of its own sign-off (run L13) and the 16 SRAMs as sign-off takes them, so it is an
-estimate.
+rest. Run T18 reads 1.55% on VDD and 1.84% on VSS (12.9 mV), as T17 did. Power at the workload is
+280.0 mW in run T18 (280.2 mW in T17), with each partition at the 17.8 mW of its own sign-off (run
+L14) and the 16 SRAMs as sign-off takes them, so it is an estimate.
 
 What the views leave out and what was not checked
 =================================================

@@ -54,6 +54,9 @@ with 12.
    T16    top        global route      177.6 x 544.3    +10.2     0         +20.0    0             --     --
    T16    top        GDS, sign-off     177.6 x 544.3    +7.3      0         +15.8    0             0      4,040.9 cells, 65,848.8 macros
    T17    top        GDS, sign-off     177.6 x 544.3    +7.6      0         +14.6    0             0      4,040.9 cells, 65,848.8 macros
+   L14    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.1     0         +6.3     0             0      4,348.2 with taps
+   T18    top        global route      177.6 x 544.3    -5.5      -18.6     -16.5    0             --     --
+   T18    top        GDS, sign-off     177.6 x 544.3    +7.3      0         +5.0     0             0      4,023.5 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -129,3 +132,11 @@ levels, but T16 missed the 100 ps ``core_clk`` skew (101.5 ps). T17 is T16 from 
 with that stage's late-gate rule, made by ``make -k -j2 signoff`` at commit 5507f45 and signed off
 with L13 by the same command at commit e76bf31 and by ``signoff run --release``: release 2.0 is L13
 and T17 (``r2_0.rst``).
+
+L14 and T18 are release 2.0 rebuilt from an empty ``build/`` (run R2.0, ``r2_0_rebuild.rst``): a
+clean clone of commit f26bf9e, where synthesis writes its netlists in a canonical order and the ECO
+and threshold-swap stages read the SDC after the extracted parasitics, built by ``make -k -j2
+signoff`` and signed off at both levels, every own check passing. Their RTL, constraints,
+floorplans and settings are L13's and T17's; the netlists' order, and with it every placement,
+differs. T18's global route row is that stage's own summary, after its repair, on global-route
+parasitics, as build A's read; the ECO stage then repaired the extracted design (259 hold buffers).
