@@ -150,8 +150,9 @@ Closed at this commit (release 2.0: runs L13 and T17 as first built, L14 and T18
   passed at commit 7e5586b in 9.5 minutes (571 s) and at commit 296f013 in 12.6 minutes (755 s),
   the latter with both levels' release runs beside it. With the synthesis repeat added, it passed
   at commit 665d6f9 in 19.3 minutes (1,155 s) beside the rebuild's lane stages (detailed routing on
-  12 threads), and at commit f4d7ef5 in 14.7 minutes (884 s) beside the top's release run; both
-  are within the 20-minute aim, the first by less than a minute.
+  12 threads), at commit f4d7ef5 in 14.7 minutes (884 s) beside the top's release run, and at
+  commit fcc1635 in 15.1 minutes (908 s) with nothing beside it; all are within the 20-minute aim,
+  the first by less than a minute.
 
 Open:
 - The clock tree, clock sink, global route and resize stages still read the SDC before their
@@ -193,7 +194,8 @@ steps at once in a make of its own: the top's mutants and the flow to placement 
 the start, the shorter steps at a lower priority. A clean clone of commit 4323177, with an empty
 HOME on the machine's 15 otherwise idle cores, passed `.ci/run` in 9.7 minutes (583 s); with the
 synthesis repeat, a clean clone of commit f4d7ef5 passed in 14.7 minutes (884 s) with a sign-off
-run beside it. No run with the synthesis repeat was timed on an idle machine.
+run beside it, and one of commit fcc1635 in 15.1 minutes (908 s) on the otherwise idle cores of a
+machine of an older processor family (AMD EPYC family 23).
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
