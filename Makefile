@@ -409,7 +409,7 @@ handoff_sdc_fails: $(LANE)/handoff/func_slow.sdc
 # make of their own, HANDOFF_JOBS at a time. The folder is cleared first, so that no SDC of an
 # earlier hand-off, which sourced the sign-off helper, stays beside the new ones.
 HANDOFF_JOBS ?= 4
-RELEASE := 2.0
+RELEASE := 2.1
 handoff_top_files = $(1)/6_final.gds $(1)/edasich_cdr.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/edasich_cdr_$(corner).lib) $(call handoff_sdc_of,$(1)) $(call handoff_spef_of,$(1))
 

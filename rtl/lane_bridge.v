@@ -181,7 +181,7 @@ module lane_bridge (
               state <= WAIT_IDLE;
           end else if (histogram_start) begin
             histogram_access <= 1'b1;
-            if (host_flush | histogram_open) begin
+            if (host_flush | (histogram_open & ~host_hold)) begin
               access_done <= 1'b1;
               access_error <= 1'b1;
             end else
@@ -211,14 +211,16 @@ module lane_bridge (
             state <= WAIT_ACK;
         end
 
+        // The flush comes first: the edge that raised it cleared the request, so the
+        // acknowledge may match the cleared request without answering it
         default: begin
-          if (acknowledged) begin
-            state <= IDLE;
-            access_done <= 1'b1;
-          end else if (partner_flush) begin
+          if (partner_flush) begin
             state <= IDLE;
             access_done <= 1'b1;
             access_error <= 1'b1;
+          end else if (acknowledged) begin
+            state <= IDLE;
+            access_done <= 1'b1;
           end else if (access_timeout) begin
             state <= IDLE;
             access_done <= 1'b1;
@@ -254,13 +256,15 @@ module lane_bridge (
     end
   end
 
-  // Lane clock running: lane_active toggled within the last 64 hclk cycles
+  // Lane clock running: lane_active toggled within the last 64 hclk cycles. The previous value
+  // follows the synchronizer through hresetn as well, so only a change seen after the reset counts.
+  always @(posedge hclk)
+    active_previous <= active_sync;
+
   always @(posedge hclk) begin
-    if (!hresetn) begin
-      active_previous <= 1'b0;
+    if (!hresetn)
       active_age <= 7'd64;
-    end else begin
-      active_previous <= active_sync;
+    else begin
       if (active_sync != active_previous)
         active_age <= 7'd0;
       else if (~active_age[6])
