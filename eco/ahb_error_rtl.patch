@@ -1,16 +1,18 @@
 --- a/rtl/ahb_slave.v
 +++ b/rtl/ahb_slave.v
-@@ -1,7 +1,8 @@
+@@ -1,7 +1,9 @@
  // AHB-Lite slave of the top. Top registers answer without wait states; a lane register or
  // histogram access goes to its row's bridge and holds hreadyout low until the bridge reports,
- // which it does at the latest when the shared wait count reaches the bridge timeout. Word
+-// which it does at the latest when the shared wait count reaches the bridge timeout. Word
 -// transfers only, and an error always takes the two-cycle response.
-+// transfers only, and an error always takes the two-cycle response. Release 1.1: an address that
-+// maps to nothing and a write to a read-only top register get the error response too.
++// which it does at the latest one cycle after the shared wait count reaches the bridge timeout
++// (two when the bridge sends its request at the limit). Word transfers only, and an error always
++// takes the two-cycle response. An address that maps to nothing and a write to a read-only top
++// register get the error response too.
  
  module ahb_slave (
    input             hclk,
-@@ -62,6 +63,13 @@
+@@ -62,6 +64,13 @@
    wire lane_region = (haddr[15:11] == 5'b00010);
    wire histogram_region = (haddr[15:13] == 3'b100);
  
@@ -24,7 +26,7 @@
    wire row_done = access_done[row];
    wire row_error = access_error[row];
  
-@@ -87,7 +95,7 @@
+@@ -87,7 +96,7 @@
              row <= lane_region ? haddr[10:8] : haddr[12:10];
              write <= hwrite;
              top_select <= top_region;

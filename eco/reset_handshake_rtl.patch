@@ -1,3 +1,20 @@
+diff --git a/rtl/ahb_slave.v b/rtl/ahb_slave.v
+index 9ca0112..e09ae4b 100644
+--- a/rtl/ahb_slave.v
++++ b/rtl/ahb_slave.v
+@@ -1,8 +1,9 @@
+ // AHB-Lite slave of the top. Top registers answer without wait states; a lane register or
+ // histogram access goes to its row's bridge and holds hreadyout low until the bridge reports,
+-// which it does at the latest when the shared wait count reaches the bridge timeout. Word
+-// transfers only, and an error always takes the two-cycle response. Release 1.1: an address that
+-// maps to nothing and a write to a read-only top register get the error response too.
++// which it does at the latest one cycle after the shared wait count reaches the bridge timeout
++// (two when the bridge sends its request at the limit). Word transfers only, and an error always
++// takes the two-cycle response. An address that maps to nothing and a write to a read-only top
++// register get the error response too.
+ 
+ module ahb_slave (
+   input             hclk,
 diff --git a/rtl/crossing_reset.v b/rtl/crossing_reset.v
 index fee5742..2540c74 100644
 --- a/rtl/crossing_reset.v
@@ -52,9 +69,20 @@ index fee5742..2540c74 100644
  
  endmodule
 diff --git a/rtl/lane_bridge.v b/rtl/lane_bridge.v
-index d9f086b..6f1e5d5 100644
+index d9f086b..3ec9ca7 100644
 --- a/rtl/lane_bridge.v
 +++ b/rtl/lane_bridge.v
+@@ -1,8 +1,8 @@
+ // hclk side of one row: the handshakes to the lane's registers and to the row's histogram, the
+ // histogram clear and freeze, and the lane clock watch. Every crossing of the row starts and ends
+ // beside the row, so only synchronous hclk paths run to the AHB region. A lane access that times
+-// out keeps its request frozen, and the lane then answers every access with an error until its
+-// acknowledge catches up or it is reset.
++// out after its request went out keeps the request frozen, and the bridge then answers every lane
++// access with an error until the acknowledge catches up or the lane is reset.
+ 
+ module lane_bridge (
+   input             hclk,
 @@ -181,7 +181,7 @@ module lane_bridge (
                state <= WAIT_IDLE;
            end else if (histogram_start) begin
@@ -84,7 +112,18 @@ index d9f086b..6f1e5d5 100644
            end else if (access_timeout) begin
              state <= IDLE;
              access_done <= 1'b1;
-@@ -254,13 +256,15 @@ module lane_bridge (
+@@ -242,7 +244,9 @@ module lane_bridge (
+     access_read_data <= histogram_access ? histogram_data : reg_rdata;
+ 
+   // Histogram clear and freeze
+-  assign clear_busy = clear_wanted | (clear_request != clear_ack_sync);
++  // While the hclk side holds for a reset handshake, the two toggles are cleared at different
++  // times, and their difference is no running clear.
++  assign clear_busy = clear_wanted | ((clear_request != clear_ack_sync) & ~host_hold);
+ 
+   always @(posedge hclk) begin
+     if (!hresetn) begin
+@@ -254,13 +258,15 @@ module lane_bridge (
      end
    end
  

@@ -1,8 +1,9 @@
 // AHB-Lite slave of the top. Top registers answer without wait states; a lane register or
 // histogram access goes to its row's bridge and holds hreadyout low until the bridge reports,
-// which it does at the latest when the shared wait count reaches the bridge timeout. Word
-// transfers only, and an error always takes the two-cycle response. Release 1.1: an address that
-// maps to nothing and a write to a read-only top register get the error response too.
+// which it does at the latest one cycle after the shared wait count reaches the bridge timeout
+// (two when the bridge sends its request at the limit). Word transfers only, and an error always
+// takes the two-cycle response. An address that maps to nothing and a write to a read-only top
+// register get the error response too.
 
 module ahb_slave (
   input             hclk,

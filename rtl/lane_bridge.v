@@ -1,8 +1,8 @@
 // hclk side of one row: the handshakes to the lane's registers and to the row's histogram, the
 // histogram clear and freeze, and the lane clock watch. Every crossing of the row starts and ends
 // beside the row, so only synchronous hclk paths run to the AHB region. A lane access that times
-// out keeps its request frozen, and the lane then answers every access with an error until its
-// acknowledge catches up or it is reset.
+// out after its request went out keeps the request frozen, and the bridge then answers every lane
+// access with an error until the acknowledge catches up or the lane is reset.
 
 module lane_bridge (
   input             hclk,
@@ -244,7 +244,9 @@ module lane_bridge (
     access_read_data <= histogram_access ? histogram_data : reg_rdata;
 
   // Histogram clear and freeze
-  assign clear_busy = clear_wanted | (clear_request != clear_ack_sync);
+  // While the hclk side holds for a reset handshake, the two toggles are cleared at different
+  // times, and their difference is no running clear.
+  assign clear_busy = clear_wanted | ((clear_request != clear_ack_sync) & ~host_hold);
 
   always @(posedge hclk) begin
     if (!hresetn) begin
