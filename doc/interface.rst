@@ -131,7 +131,8 @@ Top ports
      - out
      - 32
      - ``hclk``
-     - read data in the last cycle of a read data phase, 0 otherwise
+     - read data in the last cycle of an OKAY read data phase, 0 otherwise, also in both cycles of
+       an ERROR
      - output 0 to 1.1 ns
    * - ``scan_en``
      - in
@@ -170,8 +171,9 @@ read-only top register get a two-cycle ERROR (``hreadyout`` low with ``hresp`` h
 and have no effect. ``haddr[1:0]`` and ``haddr[31:16]`` are ignored. This holds from release 1.1 on;
 release 1.0 answers the last two cases OKAY (see Changes from release 1.0).
 The slave accepts a transfer in the first cycle after ``hresetn`` rises. It serves one transfer at a
-time, and a single wait counter limits every lane access and histogram read to ``BRIDGE_TIMEOUT``
-``hclk`` cycles.
+time, and a single wait counter times out every lane access and histogram read (``BRIDGE_TIMEOUT``).
+Where a bridge answers ERROR at once (a lane in reset, a timed-out bridge, a histogram row with an
+unanswered request), the transfer takes two wait states and then the two-cycle ERROR.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -185,7 +187,7 @@ time, and a single wait counter limits every lane access and histogram read to `
      - wait states until the lane answers (about six), then OKAY, or ERROR as listed below
    * - histogram bin (read)
      - wait states until the core side answers (about seven), then OKAY, or ERROR as listed below,
-       also after ``BRIDGE_TIMEOUT`` cycles
+       also on a timeout
    * - any other address
      - ERROR, no effect
 
@@ -245,7 +247,9 @@ usual, whatever its read-only fields.
      - W1
      - 0
      - a write of 1 requests one realignment, reads 0, a request written before the previous one
-       is taken merges with it, no effect while ``enable`` is 0
+       is taken merges with it, no effect while ``enable`` is 0. A realign bit written in the same
+       write that changes ``enable`` (3 while ``enable`` is 0, 2 while it is 1) has no effect and is
+       not counted.
    * - ``0x0008``
      - DESKEW_STATUS
      - [0]
@@ -280,7 +284,9 @@ usual, whatever its read-only fields.
      - lane active
      - RO
      - 0
-     - bit N: ``lane_active`` of lane N toggled within the last 64 ``hclk`` cycles (its clock runs)
+     - bit N: ``lane_active`` of lane N toggled within the last 64 ``hclk`` cycles and after
+       ``hresetn`` (its clock runs), so a lane whose clock is stopped reads 0 from the first cycle
+       after ``hresetn``
    * -
      -
      - [15:8]
@@ -301,7 +307,11 @@ usual, whatever its read-only fields.
      - timeout
      - RW
      - 256
-     - ``hclk`` cycles a lane access or histogram read may wait, values under 16 are not supported
+     - wait limit of a lane access or histogram read. One that gets no answer ends after
+       ``BRIDGE_TIMEOUT`` + 3 wait states (19 at 16, 259 at 256) and then takes the two-cycle ERROR,
+       also when it waits for the pending state after ``hresetn``. If that pending state clears
+       just before the limit, the request still goes out and the access takes one wait state more.
+       Values under 16 are not supported.
    * - ``0x0014``
      - HISTOGRAM_CONTROL
      - [7:0]
@@ -316,7 +326,8 @@ usual, whatever its read-only fields.
      - W1, RO
      - 0
      - bit N: a write of 1 starts a clear of lane N's 256 bins, reads 1 until it has finished, a
-       write of 1 while it reads 1 has no effect
+       write of 1 while it reads 1 has no effect. After ``hresetn`` the bit reads 0, while a running
+       clear still completes, and a clear requested then starts after the running one.
 
 DESKEW_STATUS and LANE_STATUS reach ``hclk`` through synchronizers and lag the logic by two or three
 ``hclk`` cycles. The realign count crosses Gray-coded, so a read never sees a torn value.
@@ -500,7 +511,7 @@ T = 2.
      - offset
      - RO
      - 0
-     - the aligner's symbol offset, 0 to 23
+     - the aligner's symbol offset, 0 to 23, kept while the aligner searches
    * - ``0x0C``
      - PHASE
      - [7:0]
@@ -530,10 +541,12 @@ T = 2.
      - 0
      - windows in a row within ``lock_threshold``, 0 to 3, so ``[15:8]`` reads ``{6'b0, lock_count}``
 
-A write takes effect at the lane edge that performs it, and each filter stage uses the value in the
-register at its own edge. The two marker words are separate writes, so between them the aligner
-compares with half of each marker, and a lane that is locked may lose lock. Change the marker while
-the lane's output is not needed, or with a spacing that keeps a check out of the interval.
+A write takes effect at the lane edge that performs it, and each stage uses the value in the register
+at its own edge. The equalizer and timing taps (``FFE_COEF``, ``TIMING_COEF``, ``TIMING_COEF4``) and
+``LOOP_GAIN.ki`` pass a local register first, so they take effect one lane edge later than the other
+fields. The two marker words are separate writes, so between them the aligner compares with half of
+each marker, and a lane that is locked may lose lock. Change the marker while the lane's output is
+not needed, or with a spacing that keeps a check out of the interval.
 
 cdr_lane ports
 ==============
@@ -591,7 +604,7 @@ bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`
      - out
      - 48
      - ``core_clk``
-     - rotated lane word, held between entries
+     - rotated lane word, 0 after a core reset and held between entries
      - output 540 ps
    * - ``rx_valid``
      - out
@@ -685,20 +698,28 @@ Register handshake at the partition edge
 The host side (``lane_bridge`` at the top, or a testbench) must keep these rules:
 
 * It toggles ``reg_req`` only when its previous access has completed, that is when the synchronized
-  ``reg_ack`` equals ``reg_req``, and never while its own reset, pending or flush flag is set or in
-  the cycle after they fall.
+  ``reg_ack`` equals ``reg_req``. It toggles no request while its own reset, pending or flush flag is
+  set or the synchronized ``reg_lane_reset`` or ``reg_lane_pending`` is set, nor in the cycle after
+  these fall.
 * It sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` before the toggle and holds them until the
   access completes, also through its own reset.
 * It drives ``reg_host_reset``, ``reg_host_pending`` and ``reg_host_flush`` from flops by the crossing
-  rules of the specification, passes the three lane flags through a two-flop synchronizer, and clears
-  ``reg_req`` to 0 while it flushes or while it is pending and sees ``reg_lane_flush``.
+  rules of the specification and passes the three lane flags through a two-flop synchronizer.
+* It clears ``reg_req`` to 0 at the ``hclk`` edge at which ``reg_host_flush`` rises and keeps it 0
+  while ``reg_host_flush`` is set. It also clears it at the edge at which ``reg_host_pending`` falls
+  on seeing the synchronized ``reg_lane_flush``. Both edges lie in the hold of the first rule, so no
+  request toggles at them.
 * It samples ``reg_rdata`` only after the synchronized acknowledge has matched.
 
 The lane side then performs each toggle of ``reg_req`` exactly once. It holds while
-``reg_lane_reset``, ``reg_lane_pending`` or ``reg_lane_flush`` is set and for one cycle after they
-fall. A request toggled during the hold waits and is performed after it, and a request that the host
-cleared by flushing is not performed. The lane side clears ``reg_ack`` to 0 while it flushes, or while
-it is pending and sees ``reg_host_flush``.
+``reg_lane_reset``, ``reg_lane_pending`` or ``reg_lane_flush`` is set or the synchronized
+``reg_host_reset`` or ``reg_host_pending`` is set, and for one cycle after these fall. A request
+toggled during the hold waits and is performed after it, and a request that the host cleared by
+flushing is not performed. The lane side clears ``reg_ack`` to 0 at the lane edge at which
+``reg_lane_flush`` rises and at every later edge at which it stays set, and at the edge at which
+``reg_lane_pending`` falls. It performs no access at those edges. Since each side clears its toggle
+at the very edge that raises its flush flag or drops its pending flag, the partner never sees the
+flag change together with the old toggle.
 
 Where requests meet
 ===================
@@ -724,8 +745,9 @@ Where requests meet
      - The increment's read and write always take their cycles, and the others wait.
    * - clear request while the lane's clear is running
      - No effect. The clear bit reads 1 until the running clear ends.
-   * - clear request during the sweep after a core reset
-     - Performed after that sweep. The clear bit reads 1 until it ends.
+   * - clear request while the ``hclk`` side sees the core side in reset or recovering from it, or
+       during the sweep after a core reset
+     - Performed after the sweep that follows the reset. The clear bit reads 1 until it ends.
    * - freeze set or cleared
      - Takes effect one ``hclk`` cycle and two or three core cycles after the write, so a sample
        arriving in that window may or may not count. A running clear is not affected.
@@ -752,8 +774,8 @@ Resets, stopped clocks and timeouts
      - outcome
    * - lane register write in flight at a lane reset
      - The register ends at its reset value either way. The transfer gets OKAY if the bridge saw the
-       acknowledge no later than the lane's reset flag, also when both arrive in the same cycle, and
-       ERROR otherwise. The write is never performed after the reset.
+       acknowledge before the lane's reset flag, and ERROR otherwise, also when both arrive in the
+       same cycle. The write is never performed after the reset.
    * - lane register read in flight at a lane reset
      - OKAY with the value read before the reset, or ERROR, by the same rule.
    * - lane register write in flight at a core reset
@@ -775,12 +797,13 @@ Resets, stopped clocks and timeouts
        bridge saw the reset ends with ERROR as soon as the bridge sees it, unless its acknowledge came
        first.
    * - access to a lane whose clock is stopped
-     - Wait states for ``BRIDGE_TIMEOUT`` hclk cycles, then ERROR. The bridge keeps the request
-       frozen and shows the lane as timed out.
+     - Wait states until the timeout, then ERROR. The bridge keeps the request frozen and shows the
+       lane as timed out.
    * - histogram read with ``core_clk`` stopped
-     - Wait states for ``BRIDGE_TIMEOUT`` hclk cycles, then ERROR. Later histogram reads of that row
-       get ERROR at once until the core side has answered the old request. ``LANE_STATUS`` does
-       not show this state.
+     - Wait states until the timeout, then ERROR. Later histogram reads of that row get ERROR at
+       once until the core side has answered the old request. ``LANE_STATUS`` does not show this
+       state. After ``hresetn`` they wait for the core side instead and time out while ``core_clk``
+       stays stopped.
    * - access to a timed-out bridge
      - ERROR at once, no effect. When the lane clock runs again the lane performs the frozen access
        once (a frozen write lands then), the acknowledge catches up, the timed-out bit clears, and the
@@ -798,12 +821,17 @@ Resets, stopped clocks and timeouts
      - Lane and top registers are served as usual. Histogram reads get ERROR until the ``hclk`` side's
        flush falls, within about six ``hclk`` cycles, and are then served with wait states. A bin
        that the clear sweep after the reset has not reached yet reads its old count.
-       DESKEW_STATUS reads 0 until the block aligns again.
+       DESKEW_STATUS reads 0. Its marker-seen bits then rise lane by lane as each lane writes its
+       marker word, and ``aligned`` rises when the read steps start.
    * - first cycle after ``hresetn`` rises
      - The transfer is accepted. A top register answers OKAY with no wait state and reads its reset
        value, and an address that maps to nothing or a write to a read-only register gets ERROR. A
-       lane access or histogram read waits until its bridge's pending state clears (a few
-       cycles) and is then served. With that lane's clock stopped it times out instead.
+       lane access or histogram read waits until the pending state of its crossing clears (a few
+       cycles) and is then served. With that lane's clock stopped, or ``core_clk`` for a histogram
+       read, it times out instead. If the clock stopped before its side saw ``hresetn``, the pending
+       state does not clear and the access is never sent. It is dropped, ``LANE_STATUS`` does not
+       show the lane timed out, and the next access waits again. If the clock stopped later, the
+       request goes out and times out as under a stopped clock above.
    * - first edge after ``laneN_rst_n`` or ``core_rst_n`` rises
      - The domain leaves reset two clock edges after the pin, and its ports carry reset values until
        then (``phase_code`` 0, ``rx_valid`` 0, ``fec_valid`` 0). ``fec_data`` has no reset and is

@@ -215,8 +215,9 @@ starting 0.4 UI and -0.25 UI off, give these figures.
 
 The indicator has a known limit. A loop whose phase slips about one UI per window (150 to 200 ppm
 with hold set) averages the detector over a whole UI, its window totals come out as small as in
-lock, and it can read locked while it slips. The aligner's lock (``STATUS.aligner_locked``) is
-therefore the indication that a lane's data is valid, and ``loop_locked`` only a loop diagnostic.
+lock, and it can read locked while it slips. The aligner's lock (``STATUS.aligner_locked``) shows
+that a lane's words are aligned, though its decisions can still be wrong while the loop pulls in,
+and ``loop_locked`` is only a loop diagnostic.
 
 Marker aligner
 --------------
@@ -506,11 +507,12 @@ A lane access and a histogram read both go through the row's ``lane_bridge``, wh
 register handshake or the histogram handshake, and the slave inserts wait states until the bridge
 reports. The slave serves one access at a time, so a single wait counter in ``ahb_slave`` serves every
 row, and ``BRIDGE_TIMEOUT`` applies to histogram reads as well as to lane accesses. ``lane_bridge``
-ends a lane access with ERROR when its lane is in reset or after ``BRIDGE_TIMEOUT`` hclk cycles
-without an answer, and then keeps its request frozen (see Crossings). A histogram read that times out
-also ends with ERROR, and the bridge answers later histogram reads of that row with ERROR at once
-until the core side has answered the old request. ``hrdata`` is 0 outside the last cycle of a read
-data phase.
+ends a lane access with ERROR when its lane is in reset or when it times out without an answer, and
+keeps a request that it has sent frozen after the timeout (see Crossings). A histogram read that
+times out also ends with ERROR, and the bridge answers later histogram reads of that row with ERROR
+at once until the core side has answered the old request. While the ``hclk`` side holds for its reset
+handshake with the core side, such a read waits instead and is served, or times out if ``core_clk``
+stays stopped. ``hrdata`` is 0 outside the last cycle of an OKAY read data phase.
 
 A transfer to an address that maps to nothing (``0x0018`` to ``0x0FFC``, ``0x1800`` to ``0x7FFC`` and
 ``0xA000`` to ``0xFFFC``) and a write to a read-only top register (ID, DESKEW_STATUS, LANE_STATUS)
@@ -555,10 +557,13 @@ name and port and runs at 5 ns, and no chain mixes clocks, so no lockup latch is
 passes no rising edge through an ``ICGx1`` whose test enable is held at 1, so holding ``scan_en``
 would leave every gated register untimed in shift and without hold repair. The flow's SDC therefore
 leaves ``scan_en`` and ``test_mode`` free, and bounds ``scan_en`` because it never switches at the
-functional rate: to 2,000 ps in the partition, and at the top to 1,900 ps, the half shift cycle in
-which the partitions' falling-edge ADC registers take it (2,500 ps less the 150 ps shift uncertainty
-and about 450 ps of mean ``core_clk`` arrival at the slow corner). Run T9 was built with a top bound
-of 3,500 ps, whose tree of about 1.5 ns missed that half cycle by 1.4 ns in shift: the partition pins
+functional rate, to 2,000 ps at both levels. At the top the partitions' falling-edge ADC registers
+take it half a shift cycle after the tester's edge, about 1,900 ps later (2,500 ps less the 150 ps
+shift uncertainty and about 450 ps of mean ``core_clk`` arrival at the slow corner). The flow's
+bound is stricter than sign-off's shift-mode check (by 169 ps or more at 1,900 ps on run T13's
+routed design), so a bound of 2,000 ps still keeps 69 ps or more to that check and spares the flow
+repairs that sign-off does not need. Run T9 was built with a top bound of 3,500 ps, whose tree of
+about 1.5 ns missed that half cycle by 1.4 ns in shift: the partition pins
 sat at the end of a chain of 30 buffers through the top's registers. The eight partition pins
 therefore leave the net before the electrical repair for a branch of their own, a ``BUFx12f`` at
 their centroid driven from the port's buffer, which the repair then builds into a short tree of its
@@ -626,10 +631,10 @@ same external delay as their outputs, because both are register-to-register link
 on the same clock. ``hresetn`` is a synchronous input of the ``hclk`` domain and is timed as one.
 
 The partition's budgets follow from the top's. Between a top pin and the partition pin beside it the
-top spends at most 10 ps of wire, so the partition's front-end budgets are the top's plus 10 ps. On
-the core side the top's path runs from the partition pin through the row's write multiplexers into the
-deskew SRAM and takes the larger share of the period. The 700 ps bound of each crossing is split
-between the two levels at the partition pin.
+top spends at most 25 ps in its port buffer and wire, so the partition's front-end budgets are the
+top's plus 25 ps. On the core side the top's path runs from the partition pin through the row's write
+multiplexers into the deskew SRAM and takes the larger share of the period. The 700 ps bound of each
+crossing is split between the two levels at the partition pin.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
@@ -712,12 +717,14 @@ a lane reset, so that a read whose acknowledge the bridge has seen returns the v
 synchronizes ``reg_ack``, and the access is complete when the synchronized acknowledge equals
 ``reg_req``. Then ``reg_rdata`` is sampled. A round trip takes about six ``hclk`` cycles.
 
-If no acknowledge comes within ``BRIDGE_TIMEOUT`` hclk cycles, the bridge ends the AHB transfer with
-ERROR and keeps request, address, data and direction frozen. It answers every later access to that
-lane with ERROR at once until the acknowledge catches up (the lane performs the frozen access once
-its clock runs again) or the lane is flushed by a reset. ``LANE_STATUS`` shows the timed-out state
-and whether each lane clock runs. An access that waits for the bridge's pending state to clear after
-``hresetn`` counts against the same timeout.
+If no acknowledge comes before the timeout (``BRIDGE_TIMEOUT``), the bridge ends the AHB transfer
+with ERROR and keeps request, address, data and direction frozen. It answers every later access to
+that lane with ERROR at once until the acknowledge catches up (the lane performs the frozen access
+once its clock runs again) or the lane is flushed by a reset. ``LANE_STATUS`` shows the timed-out
+state and whether each lane clock runs. An access that waits for the bridge's pending state to clear after
+``hresetn`` counts against the same timeout. Once the bridge's flush flag is up, an access ends with
+ERROR even if the synchronized acknowledge matches, because the edge that raised the flush cleared
+the request.
 
 Resets across crossings
 -----------------------
@@ -734,22 +741,30 @@ Each side X of a crossing with partner Y has its local reset ``rX``, a pending f
 flop ``fX``, all exported as flop outputs, and it passes the partner's three flags through its own
 two-flop synchronizer (written s(...)) before any logic uses them. ``crossing_reset`` is one side::
 
-   fX <= s(rY) | s(pY)          partner in reset or recovering: X flushes
-   pX <= rX | (pX & !s(fY))     X stays pending until it has seen Y flush
+   fX    <= s(rY) | s(pY)                    partner in reset or recovering: X flushes
+   pX    <= rX | (pX & !s(fY))               X stays pending until it has seen Y flush
+   clear  = s(rY) | s(pY) | (pX & s(fY))     X sets its pointer or toggle to 0
+   hold   = rX | pX | fX | s(rY) | s(pY)     X performs no access, also for one cycle after
 
-X holds its valid, request or write low while ``rX | pX | fX`` and for one cycle after. X clears its
-pointer or toggle to 0 when ``fX``, or when ``pX & s(fY)``, and otherwise keeps it through its own
-reset. Local state that does not cross resets on ``rX`` as usual. No domain ever uses a partner's
-reset asynchronously. Each elastic buffer has a pair of sides inside its partition, and each lane
-register handshake a pair in ``lane_registers`` and ``lane_bridge``. A single pair, ``top_registers``
-on ``hclk`` and ``u_core_crossing`` on ``core_clk``, serves every handshake between ``hclk`` and
-``core_clk``.
+X clears its pointer or toggle at the very edge at which ``fX`` rises and at every later edge at
+which it stays set, and at the edge at which ``pX`` falls on seeing ``s(fY)``. It keeps the pointer
+or toggle through its own reset otherwise. Every clearing edge lies in the hold, so X raises no
+valid, request or write and toggles no acknowledge there. A flag and the cleared pointer or toggle
+are launched at the same edge, so the partner never sees a flush flag or a falling pending flag
+together with the old pointer or toggle. The two synchronizers may resolve one cycle apart, which
+the partner's one-cycle hold after the flags covers, whatever the ratio of the clocks and even if
+X's clock stops right after that edge. Local state that does not cross resets on ``rX`` as usual.
+No domain ever uses a partner's reset asynchronously. Each elastic buffer has a pair of sides inside
+its partition, and each lane register handshake a pair in ``lane_registers`` and ``lane_bridge``. A
+single pair, ``top_registers`` on ``hclk`` and ``u_core_crossing`` on ``core_clk``, serves every
+handshake between ``hclk`` and ``core_clk``.
 
 As an example, take a lane reset with both clocks running. The lane's ``reset_sync`` asserts its
-reset flag at once. Two or three core cycles later the core side of the elastic buffer flushes, clears
-its read pointer and drops ``rx_valid``, and the bridge likewise flushes and answers ERROR. When the
-pin rises the lane leaves reset after two lane edges, finds the partners already flushing, clears its
-pending flag, its write pointer and its acknowledge toggle at the next edge, and waits one more cycle.
+reset flag at once. Two or three core cycles later the core side of the elastic buffer raises its
+flush flag and at the same edge clears its read pointer and drops ``rx_valid``. The bridge likewise
+clears ``reg_req`` as its flush flag rises and answers ERROR. When the pin rises the lane leaves
+reset after two lane edges and finds the partners already flushing. At the next edge it drops its
+pending flag and clears its write pointer and its acknowledge toggle, and it waits one more cycle.
 Once the partners have seen the lane's flags fall (within about six ``hclk`` cycles) they resume with both
 pointers and both toggles at 0. No word and no access crosses twice or out of a reset.
 
@@ -782,13 +797,16 @@ at the third, so the lane completes its reset once its clock runs.
      - unaffected
    * - deskew and FEC output
      - realignment (counted), ``fec_valid`` low from when the FIFOs drain until every lane has a
-       marker written again
+       marker written again. While lane N relocks, the other rows start on their markers, overflow
+       and realign, so one lane reset can count several realignments and set other lanes' overflow
+       bits.
      - reset, ``fec_valid`` 0, waits for markers, count 0
      - unaffected (``enable`` returns to 1)
    * - histograms
      - lane N stops counting until it relocks, counts kept
      - clear sweep of all counts, a running clear is abandoned
-     - freeze bits return to 0, a running clear completes
+     - freeze bits return to 0, clear bits read 0, a running clear completes and a clear
+       requested then starts after it
    * - lane N register access
      - ERROR while the bridge flushes, timed-out state released
      - unaffected
@@ -799,7 +817,7 @@ at the third, so the lane completes its reset once its clock runs.
      - waits for the core side, then OKAY
    * - top registers
      - unaffected (``LANE_STATUS`` shows the reset)
-     - unaffected (``DESKEW_STATUS`` reads 0)
+     - unaffected (``DESKEW_STATUS`` starts again from 0)
      - reset values
 
 With a lane clock stopped, a lane reset behaves as above for every partner, and the lane's own reset

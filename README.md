@@ -88,7 +88,7 @@ partition's abstract are estimates.
 | SLVT share of cells | 32% or less | 0.1% | 0.1% | 0.6% | 0.7% | own `figures` |
 | slew, capacitance, port buffers | no violation | met | met | met (worst slew 50.1 ps into a partition's `scan_en` against 60) | met (worst slew 22.1 ps into a partition's `scan_in[1]` against 60) | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| cells (planned, estimate) | about 27,000 and 16,400 | 26,809 and 99 spares | 26,809 and 99 spares | 16,413 of its own and 492 spares, 230,885 with the partitions | 16,413 of its own and 492 spares, 230,885 with the partitions | sign-off `size`, stage summaries |
+| cells (statement's estimate) | about 27,000 a lane and 12,000 at the top; the lane is built with `FFE_TAPS` = 2 (planned 3, accepted 2 to 4), and the top's 16,413 are 37% over its estimate, within its ceiling of 24,000 | 26,809 and 99 spares | 26,809 and 99 spares | 16,413 of its own and 492 spares, 230,885 with the partitions | 16,413 of its own and 492 spares, 230,885 with the partitions | sign-off `size`, stage summaries |
 | cell area | | 4,347.3 um2 with taps | 4,348.2 um2 with taps | 4,040.9 um2, 65,848.8 um2 of macros | 4,023.5 um2, 65,848.8 um2 of macros | sign-off `placement` |
 | power at the workload | (reported) | 17.8 mW | 17.8 mW | 280.2 mW, each partition at its own run's 17.8 mW (an estimate) | 280.0 mW, each partition at its own run's 17.8 mW (an estimate) | sign-off `power` |
 
