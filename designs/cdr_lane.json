@@ -42,7 +42,8 @@
       "+test=marker_errors",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -108,9 +108,9 @@ module cdr_lane_tb;
   // error reporting
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 30)
+    if (errors <= 200)
       $display("%0.3f ns  ERROR %s", $realtime, message);
-    if (errors == 30)
+    if (errors == 200)
       $display("%0.3f ns  further errors not printed", $realtime);
   endfunction
 
@@ -640,6 +640,7 @@ module cdr_lane_tb;
   logic hist_valid_previous = 1'b0;
   bit core_in_reset = 1'b1;
   int core_quiet = 0;
+  bit rx_paused = 1'b0;
 
   function automatic logic [47:0] model_word_at(input longint sample);
     logic [47:0] word;
@@ -769,7 +770,7 @@ module cdr_lane_tb;
   endfunction
 
   always @(posedge core_clk) begin : core_monitor
-    if (!core_in_reset && core_quiet == 0) begin
+    if (!core_in_reset && core_quiet == 0 && !rx_paused) begin
       if (rx_valid) begin
         if (vectors_mode)
           check_vector_entry(rx_data, rx_marker, hist_valid, hist_bin);
@@ -791,8 +792,9 @@ module cdr_lane_tb;
 
   // Bench model of the elastic buffer's reset handshake and pointers, edge for edge: reset
   // synchronizers release two edges after the pin, flags and pointers pass two-flop synchronizers,
-  // and each side holds one cycle past its flags. It predicts rx_valid while the aligner writes
-  // an entry every lane cycle.
+  // each side clears its pointer at the edge that raises its flush flag, and it holds from that
+  // edge to one cycle past its flags. It predicts rx_valid while the aligner writes an entry every
+  // lane cycle.
   bit buffer_model_writes = 1'b0;
   bit buffer_model_check = 1'b0;
   longint buffer_model_compared = 0;
@@ -822,14 +824,16 @@ module cdr_lane_tb;
   bit clock_edges_met = 1'b0;
   int buffer_model_blind = 0;
 
-  wire model_lane_busy = model_lane_reset | model_lane_pending | model_lane_flush;
+  wire model_lane_flush_next = model_core_sees_reset[1] | model_core_sees_pending[1];
+  wire model_lane_busy = model_lane_reset | model_lane_pending | model_lane_flush | model_lane_flush_next;
   wire model_lane_hold = model_lane_busy | model_lane_busy_delayed;
-  wire model_lane_clear = model_lane_flush | (model_lane_pending & model_core_sees_flush[1]);
+  wire model_lane_clear = model_lane_flush_next | (model_lane_pending & model_core_sees_flush[1]);
   wire model_full = ((model_write_pointer - model_read_seen[1]) & 4'hF) == 4'd8;
   wire model_write = buffer_model_writes & ~model_lane_hold & ~model_full;
-  wire model_core_busy = model_core_reset | model_core_pending | model_core_flush;
+  wire model_core_flush_next = model_lane_sees_reset[1] | model_lane_sees_pending[1];
+  wire model_core_busy = model_core_reset | model_core_pending | model_core_flush | model_core_flush_next;
   wire model_core_hold = model_core_busy | model_core_busy_delayed;
-  wire model_core_clear = model_core_flush | (model_core_pending & model_lane_sees_flush[1]);
+  wire model_core_clear = model_core_flush_next | (model_core_pending & model_lane_sees_flush[1]);
   wire model_read = (model_read_pointer != model_write_seen[1]) & ~model_core_hold;
 
   always @(posedge lane_clk or negedge lane_rst_n)
@@ -856,7 +860,7 @@ module cdr_lane_tb;
     model_core_sees_pending <= {model_core_sees_pending[0], model_core_pending};
     model_core_sees_flush <= {model_core_sees_flush[0], model_core_flush};
     model_read_seen <= '{model_read_pointer, model_read_seen[0]};
-    model_lane_flush <= model_core_sees_reset[1] | model_core_sees_pending[1];
+    model_lane_flush <= model_lane_flush_next;
     model_lane_pending <= model_lane_reset | (model_lane_pending & ~model_core_sees_flush[1]);
     model_lane_busy_delayed <= model_lane_busy;
     if (model_lane_clear)
@@ -876,7 +880,7 @@ module cdr_lane_tb;
     model_lane_sees_pending <= {model_lane_sees_pending[0], model_lane_pending};
     model_lane_sees_flush <= {model_lane_sees_flush[0], model_lane_flush};
     model_write_seen <= '{model_write_pointer, model_write_seen[0]};
-    model_core_flush <= model_lane_sees_reset[1] | model_lane_sees_pending[1];
+    model_core_flush <= model_core_flush_next;
     model_core_pending <= model_core_reset | (model_core_pending & ~model_lane_sees_flush[1]);
     model_core_busy_delayed <= model_core_busy;
     if (model_core_clear)
@@ -921,9 +925,14 @@ module cdr_lane_tb;
   logic [31:0] rdata_held = '0;
   bit rdata_known = 1'b0;
   longint accesses = 0;
+  int access_limit = 400;
 
-  wire host_held = reg_host_reset | reg_host_pending | reg_host_flush;
-  wire host_clear = reg_host_flush | (reg_host_pending & lane_flush_seen);
+  // Clear the request at the edge that raises reg_host_flush, so that the lane sees the flush and
+  // the cleared request at the same edge. A request cleared one edge later could still be performed
+  // once the lane leaves pending after its reset.
+  wire host_flush_next = lane_reset_seen | lane_pending_seen;
+  wire host_held = reg_host_reset | reg_host_pending | reg_host_flush | host_flush_next;
+  wire host_clear = host_flush_next | (reg_host_pending & lane_flush_seen);
 
   always @(posedge host_clk) begin : host_side
     ack_meta <= reg_ack;
@@ -936,7 +945,7 @@ module cdr_lane_tb;
     lane_flush_seen <= lane_flush_meta;
 
     reg_host_reset <= host_reset;
-    reg_host_flush <= lane_reset_seen | lane_pending_seen;
+    reg_host_flush <= host_flush_next;
     reg_host_pending <= reg_host_reset | (reg_host_pending & !lane_flush_seen);
     host_held_last <= host_held;
 
@@ -964,6 +973,24 @@ module cdr_lane_tb;
       rdata_known = 1'b0;
   end
 
+  // Accesses the lane performs, seen at its ports: a fall of reg_ack with the lane's pending or
+  // flush flag up, or at the edge that raises the flush flag, is a clear and no access.
+  logic ack_before = 1'b0;
+  logic lane_pending_before = 1'b0;
+  logic lane_flush_before = 1'b0;
+  longint lane_accesses = 0;
+  realtime lane_access_time = 0.0;
+
+  always @(negedge lane_clk) begin : access_monitor
+    if (reg_ack != ack_before && !(!reg_ack && (lane_pending_before || lane_flush_before || reg_lane_flush))) begin
+      lane_accesses++;
+      lane_access_time = last_lane_rise;
+    end
+    ack_before = reg_ack;
+    lane_pending_before = reg_lane_pending;
+    lane_flush_before = reg_lane_flush;
+  end
+
   // One register access; status 0 done, 1 dropped by a flush, 2 no acknowledge.
   task automatic lane_access(input bit write, input logic [5:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, output int status);
@@ -988,7 +1015,7 @@ module cdr_lane_tb;
         status = 1;
         break;
       end
-      if (waited > 400) begin
+      if (waited > access_limit) begin
         status = 2;
         break;
       end
@@ -1836,6 +1863,292 @@ module cdr_lane_tb;
              reads_across_reset);
   endtask
 
+  // reset handshakes at the partition edge
+
+  localparam logic [31:0] LOOP_GAIN_RESET = 32'h0050_070E;
+  localparam logic [31:0] LOOP_GAIN_WRITTEN = 32'h0093_0E01;
+
+  // A lane reset a few ns after the host toggles a write request: the register ends at its reset
+  // value, and the lane performs the write at most once and never after the reset.
+  task automatic short_lane_reset(input int try_index, input real length, input real delay, inout int failures,
+                                  inout int answered);
+    logic [31:0] data;
+    int status;
+    longint accesses_before;
+    longint performed;
+    realtime reset_time;
+    string name;
+    int errors_before;
+
+    name = $sformatf("lane_reset_write try %0d (reset %0.1f ns, %0.1f ns after the request)", try_index, length, delay);
+    errors_before = errors;
+    if (reg_ack !== 1'b0)
+      read_register(REG_MARKER_CONFIG, data);
+    accesses_before = lane_accesses;
+    reset_time = 0.0;
+
+    fork
+      lane_access(1'b1, REG_LOOP_GAIN, LOOP_GAIN_WRITTEN, data, status);
+      begin
+        @(reg_req);
+        #(delay);
+        lane_reset_expected = 1'b1;
+        lane_rst_n = 1'b0;
+        reset_time = $realtime;
+        #(length);
+        lane_rst_n = 1'b1;
+      end
+    join
+    model_lock_exact = 1'b0;
+    shadow_reset();
+    lane_cycles(4);
+    lane_reset_expected = 1'b0;
+
+    // handshake settled: the host's flush has fallen, so the lane has left pending
+    do @(posedge host_clk); while (host_held || host_held_last || reg_lane_pending);
+    host_cycles(2);
+    performed = lane_accesses - accesses_before;
+    if (status == 0)
+      answered++;
+    if (status == 2)
+      fail($sformatf("%s: the write got no acknowledge and no flush", name));
+    if (performed > 1)
+      fail($sformatf("%s: the write was performed %0d times", name, performed));
+    if (performed > 0 && lane_access_time > reset_time)
+      fail($sformatf("%s: the write was performed at %0.3f ns, after the lane reset at %0.3f ns", name,
+                     lane_access_time, reset_time));
+    read_register(REG_LOOP_GAIN, data);
+    if (data != LOOP_GAIN_RESET)
+      fail($sformatf("%s: LOOP_GAIN reads %h after the reset, expected %h", name, data, LOOP_GAIN_RESET));
+    if (errors != errors_before)
+      failures++;
+  endtask
+
+  // A host reset during which lane_clk stops once the lane's flush flag has risen: the lane
+  // cleared its acknowledge at that edge, so a read after the host reset must find the cleared
+  // acknowledge and time out. A clock that stops before the flush leaves the host pending.
+  task automatic host_reset_stopped_lane(input int try_index, input real stop_cycles, input int leave_cycles,
+                                         inout int failures, inout int timeouts, inout int held);
+    logic [31:0] data;
+    int status;
+    bit flushed;
+    string name;
+    int errors_before;
+
+    name = $sformatf("host_reset_stop try %0d (stop %0.1f lane cycles after the host reset, leave %0d hclk later)",
+                     try_index, stop_cycles, leave_cycles);
+    errors_before = errors;
+    if (reg_ack !== 1'b1)
+      read_register(REG_MARKER_CONFIG, data);
+    host_cycles(2);
+
+    // host_reset rises just after an hclk edge, so reg_host_reset follows a whole hclk later
+    @(posedge host_clk);
+    #0.1;
+    host_reset = 1'b1;
+    #(stop_cycles * LANE_PERIOD);
+    lane_running = 1'b0;
+    // the clock stops at its next falling edge, within a lane cycle
+    #(LANE_PERIOD);
+    flushed = reg_lane_flush;
+    host_cycles(leave_cycles);
+    host_reset = 1'b0;
+
+    // pending falls once the host sees the lane's flush
+    for (int i = 0; i < 16 && (host_held || host_held_last || host_clear); i++)
+      @(posedge host_clk);
+    if (host_held || host_held_last) begin
+      held++;
+      if (flushed)
+        fail($sformatf("%s: host still pending although the lane flushed", name));
+    end else begin
+      if (ack_seen !== 1'b0)
+        fail($sformatf("%s: reg_ack %b after the lane flushed, the cleared state is 0", name, ack_seen));
+      // a stopped lane cannot answer, so a short wait will do
+      access_limit = 32;
+      lane_access(1'b0, REG_LOOP_GAIN, 32'h0, data, status);
+      access_limit = 400;
+      if (status == 2)
+        timeouts++;
+      else
+        fail($sformatf("%s: read of the stopped lane ended with status %0d, reg_rdata %h", name, status, data));
+    end
+
+    // the lane answers once it runs again
+    lane_running = 1'b1;
+    host_cycles(24);
+    if (errors != errors_before)
+      failures++;
+  endtask
+
+  // entries around a core reset with lane_clk stopped
+  bit entries_forbidden = 1'b0;
+  bit entries_recorded = 1'b0;
+  bit entries_compared = 1'b0;
+  bit delivered_before [logic [47:0]];
+  int entries_while_stopped = 0;
+  int entries_old_while_stopped = 0;
+  int entries_again = 0;
+  int entries_new = 0;
+  logic [47:0] first_stopped_entry = '0;
+  logic [47:0] first_old_entry = '0;
+
+  always @(posedge core_clk) begin : stop_monitor
+    if (rx_valid && !rx_marker) begin
+      if (entries_recorded)
+        delivered_before[rx_data] = 1'b1;
+      if (entries_forbidden) begin
+        if (entries_while_stopped == 0)
+          first_stopped_entry = rx_data;
+        entries_while_stopped++;
+      end
+      if ((entries_forbidden || entries_compared) && delivered_before.exists(rx_data)) begin
+        if (entries_old_while_stopped == 0 && entries_again == 0)
+          first_old_entry = rx_data;
+        if (entries_forbidden)
+          entries_old_while_stopped++;
+        else
+          entries_again++;
+      end else if (entries_compared) begin
+        entries_new++;
+      end
+    end
+  end
+
+  // The core reset pin falls at a chosen phase of lane_clk, which then stops once the write side
+  // may have flushed; no entry may come out while the lane is stopped, and none delivered before
+  // the reset may come out after it.
+  task automatic core_reset_stopped_lane(input int try_index, input int reset_cycles, input real stop_cycles,
+                                         input real phase, inout int failures);
+    string name;
+    int errors_before;
+
+    name = $sformatf("core_reset_stop try %0d (reset %0d core cycles, stop %0.1f lane cycles after it, phase %0.2f)",
+                     try_index, reset_cycles, stop_cycles, phase);
+    errors_before = errors;
+    delivered_before.delete();
+    entries_while_stopped = 0;
+    entries_old_while_stopped = 0;
+    entries_again = 0;
+    entries_new = 0;
+    entries_recorded = 1'b1;
+    core_cycles(32);
+
+    @(posedge lane_clk);
+    #(phase * LANE_PERIOD);
+    core_rst_n = 1'b0;
+    entries_recorded = 1'b0;
+    fork
+      begin
+        #(reset_cycles * CORE_PERIOD);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(stop_cycles * LANE_PERIOD);
+        lane_running = 1'b0;
+      end
+    join
+    // the output registers may still hold an entry read before the pin fell
+    @(posedge core_clk);
+    @(negedge core_clk);
+    entries_forbidden = 1'b1;
+    core_cycles(40);
+    entries_forbidden = 1'b0;
+
+    entries_compared = 1'b1;
+    lane_running = 1'b1;
+    core_cycles(40);
+    entries_compared = 1'b0;
+
+    if (entries_while_stopped > 0)
+      fail($sformatf("%s: %0d entries while lane_clk was stopped, the first %h", name, entries_while_stopped,
+                     first_stopped_entry));
+    if (entries_old_while_stopped + entries_again > 0)
+      fail($sformatf("%s: %0d entries delivered before the reset came again (%0d while lane_clk was stopped), the first %h",
+                     name, entries_old_while_stopped + entries_again, entries_old_while_stopped, first_old_entry));
+    if (entries_new == 0)
+      fail($sformatf("%s: no new entry after lane_clk restarted", name));
+
+    // a core reset with both clocks running brings both pointers back to 0
+    if (errors != errors_before) begin
+      failures++;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_cycles(2);
+      core_rst_n = 1'b1;
+      core_cycles(60);
+    end
+  endtask
+
+  task automatic run_reset_handshake();
+    int tries;
+    int failures;
+    int answered;
+    int timeouts;
+    int held;
+
+    reset_all();
+
+    // short lane resets against a write
+    tries = 0;
+    failures = 0;
+    answered = 0;
+    for (int length = 1; length <= 7; length++)
+      for (int delay = 0; delay <= 15; delay++) begin
+        short_lane_reset(tries, 0.9 * length, 0.5 * delay, failures, answered);
+        tries++;
+      end
+    $display("lane_reset_write: %0d tries, %0d failures, %0d writes acknowledged before the flush, %0d dropped by it",
+             tries, failures, answered, tries - answered);
+
+    // host resets with lane_clk stopping
+    tries = 0;
+    failures = 0;
+    timeouts = 0;
+    held = 0;
+    for (int stop = 0; stop <= 10; stop++)
+      for (int leave = 0; leave <= 2; leave++) begin
+        host_reset_stopped_lane(tries, 4.5 + 0.1 * stop, leave, failures, timeouts, held);
+        tries++;
+      end
+    expect_register(REG_LOOP_GAIN, 32'hFFFF_FFFF, LOOP_GAIN_RESET, "LOOP_GAIN after the host resets");
+    $display("host_reset_stop: %0d tries, %0d failures, %0d reads timed out, %0d with the lane stopped before its flush",
+             tries, failures, timeouts, held);
+
+    // a locked lane on clean levels writes every cycle
+    program_spacing(16, 3);
+    tx_spacing = 16;
+    tx_marker_first = 24 * (lane_edge + 40) + 13;
+    clean_lag = 0;
+    front_mode = FRONT_CLEAN;
+    wait_entries(24, 1000);
+
+    // core resets with lane_clk stopping, at phases spread by the golden ratio
+    rx_paused = 1'b1;
+    tries = 0;
+    failures = 0;
+    for (int t = 0; t < 48; t++) begin
+      core_reset_stopped_lane(t, 1 + (t / 6) % 3, 2.6 + 0.1 * (t % 6), 0.05 + 0.9 * ((0.618 * t) - $floor(0.618 * t)),
+                              failures);
+      tries++;
+    end
+    $display("core_reset_stop: %0d tries, %0d failures", tries, failures);
+
+    // entries follow the bench model again after a core reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    rx_synced = 1'b0;
+    rx_resync_allowed = 1'b1;
+    core_cycles(2);
+    core_rst_n = 1'b1;
+    core_cycles(3);
+    core_in_reset = 1'b0;
+    core_quiet = 1;
+    rx_paused = 1'b0;
+    wait_entries(24, 300);
+  endtask
+
   // main
 
   initial begin : main
@@ -1857,6 +2170,7 @@ module cdr_lane_tb;
       "lane_reset": run_lane_reset();
       "core_reset": run_core_reset();
       "registers": run_registers();
+      "reset_handshake": run_reset_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d phase codes compared, %0d entries checked, %0d register accesses", phase_compared, rx_count, accesses);
@@ -1865,8 +2179,13 @@ module cdr_lane_tb;
 
   // watchdog
   initial begin
-    #(20000.0);
-    fail("watchdog: run did not finish within 20 us");
+    string name;
+    real limit_us;
+    limit_us = 20.0;
+    if ($value$plusargs("test=%s", name) && name == "reset_handshake")
+      limit_us = 40.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish within %0.0f us", limit_us));
     finish_bench();
   end
 
