@@ -841,7 +841,7 @@ Changes from release 1.0
 ------------------------
 
 Release 1.1 changes only the AHB slave's answer in two cases, and everything else in this document
-holds for every release. Release 1.1 made the change as a functional ECO on release 1.0's routed
+holds for releases 1.0 to 2.0, except where the next section lists a change of release 2.1. Release 1.1 made the change as a functional ECO on release 1.0's routed
 layout, and release 2.0 has it in the RTL. Release 2.0 adds spare cells inside the block and
 changes no port.
 
@@ -865,3 +865,52 @@ changes no port.
 Software that probes for the block or sweeps its address space should expect the ERROR response
 from release 1.1 on. Ports, timing budgets, wait states, the lane and histogram windows and every reset case
 are the same.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes the reset handshakes of every crossing, so that no state of a short reset or of
+a clock stopping during one is taken for a request, an acknowledge or a word. Both levels were
+implemented again. Ports, timing budgets, registers, wait states and the outcome of every normal
+access are as in release 2.0. The cases below differ, and in each of them release 2.0 broke the
+rules of this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - release 2.0
+     - release 2.1
+   * - lane register write, with a lane reset of a few ns during it
+     - the write could land after the reset (the transfer ended with ERROR)
+     - never performed after the reset
+   * - realign request, then a core reset of a few ns
+     - the realignment could be counted after the reset
+     - count 0
+   * - lane access in the first cycle after ``hresetn``, with the lane clock stopping during the
+       reset after the lane saw it
+     - could end OKAY with the data of the last read before the reset
+     - wait states until the timeout, then ERROR
+   * - histogram read after ``hresetn``, with ``core_clk`` stopping during the reset
+     - could end OKAY with the count of the bin read before the reset
+     - wait states until the timeout, then ERROR
+   * - core reset with a lane clock stopping during it
+     - words delivered before the reset could come out of the partition again
+     - no word until the lane writes new ones
+   * - histogram read in the first cycle after a short ``hresetn``
+     - ERROR at some phases of ``core_clk``
+     - wait states, then OKAY
+   * - ``LANE_STATUS`` lane active after ``hresetn``, lane clock stopped
+     - could read 1 for about 64 ``hclk`` cycles
+     - 0
+   * - HISTOGRAM_CONTROL clear bit after a short ``hresetn``
+     - could read 1 for one or two cycles, and a clear written then was dropped
+     - 0, and a clear written then is performed
+   * - lane access whose acknowledge arrives in the cycle in which the bridge sees the lane's reset
+     - OKAY
+     - ERROR
+   * - host at the partition edge (a testbench driving ``cdr_lane``)
+     - cleared ``reg_req`` while it flushed
+     - clears ``reg_req`` at the edge that raises ``reg_host_flush`` (see Register handshake at the
+       partition edge)

@@ -20,7 +20,8 @@ ci_steps: function_top flow_early side_steps
 
 side_steps:
 	nice -n $(SIDE_PRIORITY) $(MAKE) function_lane bus_error bus_error_fails four_state four_state_fails synth_repeat \
-		marker_realign marker_realign_fails histogram_clear histogram_clear_fails test_model
+		marker_realign marker_realign_fails histogram_clear histogram_clear_fails reset_handshake reset_handshake_fails \
+		lane_reset_handshake lane_reset_handshake_fails test_model
 
 test_model:
 	cd model && python3 -m pytest -q
