@@ -14,6 +14,7 @@ module edasich_cdr_reset_tb;
   localparam logic [31:0] DESKEW_CONTROL = 32'h0000_0004;
   localparam logic [31:0] DESKEW_STATUS = 32'h0000_0008;
   localparam logic [31:0] LANE_STATUS = 32'h0000_000C;
+  localparam logic [31:0] HISTOGRAM_CONTROL = 32'h0000_0014;
 
   // lane register words
   localparam int LOOP_GAIN = 1;
@@ -30,6 +31,7 @@ module edasich_cdr_reset_tb;
   localparam int STATUS_LANE = 3;
   localparam int STOP_HISTOGRAM_LANE = 4;
   localparam int RESET_HISTOGRAM_LANE = 5;
+  localparam int CLEAR_LANE = 6;
   localparam int SILENT_LANE = 7;
 
   // tests
@@ -40,7 +42,8 @@ module edasich_cdr_reset_tb;
   localparam int STOPPED_STATUS = 4;
   localparam int LANE_READ_STOP = 5;
   localparam int HISTOGRAM_STOP = 6;
-  localparam int TESTS = 7;
+  localparam int CLEAR_HRESET = 7;
+  localparam int TESTS = 8;
 
   localparam int SILENT_STATUS_TRIES = 4;
   localparam int LANE_WRITE_TRIES = 60;
@@ -49,9 +52,22 @@ module edasich_cdr_reset_tb;
   localparam int STOPPED_STATUS_TRIES = 16;
   localparam int LANE_READ_STOP_TRIES = 24;
   localparam int HISTOGRAM_STOP_TRIES = 40;
+  localparam int CLEAR_HRESET_TRIES = 48;
 
   // LANE_STATUS reads from the first cycle after hresetn
   localparam int STATUS_READS = 80;
+
+  // HISTOGRAM_CONTROL reads from the first cycle after hresetn, and the limit for a clear sweep
+  localparam int CLEAR_READS = 16;
+  localparam int SWEEP_READS = 1000;
+
+  // A sweep of 256 bins takes at least 256 core cycles, 91 hclk cycles
+  localparam int SWEEP_READS_MIN = 90;
+
+  // With the ADC inputs at 0 no sample reaches the histograms, so the clear case gives one bin a
+  // count through the memory model of lane 6's histogram
+  localparam int PRESET_BIN = 200;
+  localparam logic [31:0] PRESET_COUNT = 32'h0001_2345;
 
   string test_title [TESTS] = '{
     "LANE_STATUS of a lane whose clock never ran, after hresetn",
@@ -60,7 +76,8 @@ module edasich_cdr_reset_tb;
     "histogram read in the first cycle after a short hresetn",
     "LANE_STATUS of a stopped lane after hresetn",
     "lane read after hresetn with the lane clock stopping",
-    "histogram read after hresetn with core_clk stopping"
+    "histogram read after hresetn with core_clk stopping",
+    "histogram clear in the first cycles after a short hresetn"
   };
   int tries [TESTS] = '{default: 0};
   int failed_tries [TESTS] = '{default: 0};
@@ -369,6 +386,31 @@ module edasich_cdr_reset_tb;
         fail($sformatf("LANE_STATUS read %0d after hresetn: hreadyout %b, hresp %b", i, hreadyout, hresp));
       else if (hrdata[lane])
         shown++;
+      hclk_step();
+    end
+  endtask
+
+  // HISTOGRAM_CONTROL read back to back, one transfer a cycle from the drive point on, until the
+  // lane's clear bit falls after reading 1 or count reads are done; returns how many reads showed 1
+  task automatic clear_bit_reads(input int lane, input int count, output int shown, output bit fell);
+    shown = 0;
+    fell = 1'b0;
+    hsel = 1'b1;
+    haddr = HISTOGRAM_CONTROL;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hclk_step();
+    for (int i = 0; i < count && !fell; i++) begin
+      if (!hreadyout || hresp)
+        fail($sformatf("HISTOGRAM_CONTROL read %0d: hreadyout %b, hresp %b", i, hreadyout, hresp));
+      else if (hrdata[8 + lane])
+        shown++;
+      else if (shown > 0)
+        fell = 1'b1;
+      if (fell || i == count - 1) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
       hclk_step();
     end
   endtask
@@ -750,6 +792,84 @@ module edasich_cdr_reset_tb;
     summary(HISTOGRAM_STOP);
   endtask
 
+  // Histogram clear in the first cycles after a short hresetn
+  // A clear completed before the reset leaves the row's clear request and acknowledge toggles both
+  // at 1, so a try whose request toggle stands at 0 first runs a clear. hresetn falls at an hclk
+  // edge that finds core_clk at one of six phases and stays low for one to four edges. In even
+  // tries HISTOGRAM_CONTROL is read from the first cycle after hresetn, and the lane's clear bit
+  // must read 0 throughout. In odd tries a clear is written in the first, second or third cycle,
+  // stepping with the width and the phase: its bit must read 1 for a whole sweep and then fall,
+  // and the preset bin must then read 0.
+  task automatic test_clear_hreset();
+    logic [31:0] clear_bit;
+    logic [31:0] data;
+    string reset_case;
+    bit write;
+    bit fell;
+    int shown;
+    int width;
+    int write_cycle;
+    real phase;
+    clear_bit = 32'h1 << (8 + CLEAR_LANE);
+    for (int t = 0; t < CLEAR_HRESET_TRIES; t++) begin
+      begin_try(CLEAR_HRESET, t);
+      write = t % 2;
+      width = 1 + (t / 2) % 4;
+      write_cycle = (width + t / 8) % 3;
+
+      // toggles at 1
+      if (!dut.clear_request[CLEAR_LANE]) begin
+        write_ok(HISTOGRAM_CONTROL, clear_bit);
+        clear_bit_reads(CLEAR_LANE, SWEEP_READS, shown, fell);
+        if (!fell)
+          fail($sformatf("clear before hresetn not finished within %0d reads", SWEEP_READS));
+      end
+
+      // preset bin
+      if (write)
+        dut.u_histogram_sram6.u_macro.memory[PRESET_BIN] = PRESET_COUNT;
+
+      // short hresetn
+      align_phase(-1, CORE_PERIOD * (t / 8) / 6.0, CORE_PERIOD / 6.0);
+      phase = phase_at_hclk(-1);
+      reset_case = $sformatf("hresetn low for %0d edges from %0.3f ns after a core_clk edge", width, phase);
+      hresetn = 1'b0;
+      hclk_steps(width);
+      hresetn = 1'b1;
+
+      // reads from the first cycle
+      if (!write) begin
+        clear_bit_reads(CLEAR_LANE, CLEAR_READS, shown, fell);
+        if (shown != 0)
+          fail($sformatf("%s: clear bit reads 1 in %0d reads from the first cycle, with no clear running",
+                         reset_case, shown));
+      end
+
+      // clear written in the first cycles
+      else begin
+        hclk_steps(write_cycle);
+        write_ok(HISTOGRAM_CONTROL, clear_bit);
+        clear_bit_reads(CLEAR_LANE, SWEEP_READS, shown, fell);
+        if (shown == 0)
+          fail($sformatf("%s: clear bit never reads 1 after the clear written in cycle %0d",
+                         reset_case, write_cycle + 1));
+        else if (!fell)
+          fail($sformatf("%s: clear bit still reads 1 after %0d reads", reset_case, SWEEP_READS));
+        else if (shown < SWEEP_READS_MIN)
+          fail($sformatf("%s: clear bit reads 1 in only %0d reads after the clear written in cycle %0d, too few for a sweep",
+                         reset_case, shown, write_cycle + 1));
+
+        read_served(histogram_bin(CLEAR_LANE, PRESET_BIN), data);
+        if (data != 32'h0)
+          fail($sformatf("%s: bin %0d reads %h after the clear written in cycle %0d, expected 0",
+                         reset_case, PRESET_BIN, data, write_cycle + 1));
+      end
+      hclk_steps(4);
+      end_try();
+    end
+    summary(CLEAR_HRESET);
+  endtask
+
   // run
 
   initial begin : main
@@ -768,6 +888,7 @@ module edasich_cdr_reset_tb;
     test_stopped_status();
     test_lane_read_stop();
     test_histogram_stop();
+    test_clear_hreset();
 
     finish_bench();
   end
