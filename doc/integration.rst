@@ -21,7 +21,10 @@ Releases
                       both levels implemented again: first built at e76bf31 (runs L13 and T17,
                       whose files no longer exist), rebuilt from an empty ``build/`` at f26bf9e
                       with a canonical netlist order (runs L14 and T18), whose views make
-                      ``handoff`` writes
+                      ``handoff`` wrote
+   2.1      9b5a0c0   the reset handshakes of every crossing mended in the RTL, both levels
+                      implemented again from an empty ``build/`` (runs L15 and T19), whose views
+                      make ``handoff`` writes
    =======  ========  =============================================================================
 
 Release 1.1 changes the AHB slave's answer in two cases: a transfer to an address that maps to
@@ -34,15 +37,24 @@ SPEF and netlist replace release 1.0's. The rebuild of release 2.0 (L14 and T18)
 constraints, outline, pins, pin order, partitions and power grid as L13 and T17, and other
 placements, trees and routes; its views replace any of L13 and T17 that a chip team kept.
 
+Release 2.1 changes the RTL of both levels, so every view of release 2.0 (netlists, Liberty, LEF,
+SPEF, SDC, GDS and spare lists, of both the partition and the block) is replaced by release 2.1's,
+and none of release 2.0's files may be mixed with them. Ports, pins and pin order, outlines,
+partitions, power grid, clocks, modes and port budgets are release 2.0's. What changes for the chip
+is the behaviour of the reset cases listed in the interface document, section "Changes from release
+2.0". A testbench or model that drives ``cdr_lane`` on its own must clear ``reg_req`` at the edge
+that raises ``reg_host_flush`` (interface document, section "Register handshake at the partition
+edge").
+
 Releases 1.0 and 1.1 build from their own commits, but no layout or view of either exists now: the
 build that made them is gone, and run R1.1 (``runs/r1_1.rst``) made a different top from the same
-inputs, which stopped in its resize stage. Release 2.0 is handed off from the build that signed it
+inputs, which stopped in its resize stage. Release 2.1 is handed off from the build that signed it
 off.
 
 Spare cells
 ===========
 
-Release 2.0 carries islands of spare cells at both levels for metal-only fixes (specification,
+Releases 2.0 and 2.1 carry islands of spare cells at both levels for metal-only fixes (specification,
 section "Spare cells"). ``make handoff`` lists them in ``edasich_cdr_spares.csv`` and
 ``cdr_lane_spares.csv`` with type, place and tie nets. A fix in the partition changes the one lane
 layout, so it reaches all eight lanes alike. The spares draw leakage only, and are counted in the
@@ -51,7 +63,7 @@ power figures of the sign-off runs.
 Hand-off views
 ==============
 
-``make handoff`` collects release 2.0's files in ``build/handoff/release_2.0``, the partition's in
+``make handoff`` collects release 2.1's files in ``build/handoff/release_2.1``, the partition's in
 ``cdr_lane/`` and the top's in ``edasich_cdr/``, with ``MD5SUMS`` beside them.
 
 .. table:: Hand-off views
@@ -105,27 +117,27 @@ Clocks
 each ``laneN_clk`` (903 ps) on the west edge beside its partition. They are asynchronous to each
 other. The port budgets count from each clock's mean arrival at its registers, so a chip clock tree
 that balances the block against its neighbours must allow for the block's own insertion, given below
-from the block's clock pin to its registers (own clock-tree check, run T18, extracted). The
-``core_clk`` spread at the slow corner is 77.7 ps, within the statement's 100 ps (85.6 ps on T17).
+from the block's clock pin to its registers (own clock-tree check, run T19, extracted). The
+``core_clk`` spread at the slow corner is 76.2 ps, within the statement's 100 ps.
 
-.. table:: Clock insertion of the block (T18)
+.. table:: Clock insertion of the block (T19)
 
-   ===========================  ================  ==========================  ==========================
-   clock                        sinks             slow, min and max (ps)      fast, min and max (ps)
-   ===========================  ================  ==========================  ==========================
-   ``core_clk``, every sink     4,333             334.5, 412.3                199.0, 255.1
-   ``core_clk`` in ``u_lane0``  85                364.5, 367.3                225.0, 228.0
-   ``core_clk`` in ``u_lane1``  85                382.8, 385.6                230.1, 233.0
-   ``core_clk`` in ``u_lane2``  85                380.1, 382.9                225.6, 228.5
-   ``core_clk`` in ``u_lane3``  85                369.9, 372.7                216.7, 219.7
-   ``core_clk`` in ``u_lane4``  85                364.1, 366.9                216.3, 219.2
-   ``core_clk`` in ``u_lane5``  85                368.9, 371.7                223.2, 226.2
-   ``core_clk`` in ``u_lane6``  85                387.4, 390.2                240.8, 243.8
-   ``core_clk`` in ``u_lane7``  85                400.1, 402.9                247.3, 250.2
-   ``hclk``                     1,064             382.8, 499.1                246.7, 326.5
-   ``lane2_clk``                3,212             225.5, 258.6                132.3, 151.3
-   every other ``laneN_clk``    3,212 each        225.4, 258.4 or 258.5       132.2 or 132.3, 151.3
-   ===========================  ================  ==========================  ==========================
+   ============================  ================  ==========================  ==========================
+   clock                         sinks             slow, min and max (ps)      fast, min and max (ps)
+   ============================  ================  ==========================  ==========================
+   ``core_clk``, every sink      4,333             359.4, 435.6                212.8, 261.2
+   ``core_clk`` in ``u_lane0``   85                391.4, 395.1                242.6, 245.6
+   ``core_clk`` in ``u_lane1``   85                391.7, 395.4                244.1, 247.0
+   ``core_clk`` in ``u_lane2``   85                393.1, 396.8                242.9, 245.9
+   ``core_clk`` in ``u_lane3``   85                415.3, 419.0                243.3, 246.3
+   ``core_clk`` in ``u_lane4``   85                402.3, 406.1                235.5, 238.5
+   ``core_clk`` in ``u_lane5``   85                400.3, 404.0                240.5, 243.5
+   ``core_clk`` in ``u_lane6``   85                399.7, 403.4                241.6, 244.6
+   ``core_clk`` in ``u_lane7``   85                387.0, 390.7                239.1, 242.1
+   ``hclk``                      1,064             367.6, 477.1                233.0, 306.8
+   ``lane2_clk``, ``lane5_clk``  3,212 each        224.0, 256.0                131.4, 149.2
+   every other ``laneN_clk``     3,212 each        223.8, 255.9                131.3, 149.1
+   ============================  ================  ==========================  ==========================
 
 The ``core_clk`` figures cover every sink of the clock at the top: the top's registers, the 24 SRAM
 clock pins and every register inside the eight partitions. A ``laneN_clk`` reaches only partition N.
@@ -202,9 +214,9 @@ generated by ``flow/bumps.tcl``):
   carries a column (21.6 um apart).
 
 The block's static drop limit is 2.2% of the 3% budget per rail, and the partition's 0.8% is the
-rest. Run T18 reads 1.55% on VDD and 1.84% on VSS (12.9 mV), as T17 did. Power at the workload is
-280.0 mW in run T18 (280.2 mW in T17), with each partition at the 17.8 mW of its own sign-off (run
-L14) and the 16 SRAMs as sign-off takes them, so it is an estimate.
+rest. Run T19 reads 1.55% on VDD and 1.84% on VSS (12.9 mV), as T18 did. Power at the workload is
+280.3 mW in run T19 (280.0 mW in T18), with each partition at the 17.85 mW of its own sign-off (run
+L15) and the 16 SRAMs as sign-off takes them, so it is an estimate.
 
 What the views leave out and what was not checked
 =================================================

@@ -957,7 +957,8 @@ Spare cells
 -----------
 
 Release 2.0 is the base of the next tape-out, so each level carries islands of unused cells that a
-later fix can wire up by changing metal and vias only (release 2.1 and on). The islands are placed
+later fix can wire up by changing metal and vias only. Release 2.1 changed the RTL and was
+implemented again, so its islands are new and still unused. The islands are placed
 and fixed after the scan swap and before global placement (``flow/spares.tcl``), so the placer, the
 tree builder and repair all work around them.
 
@@ -1114,7 +1115,8 @@ Sizes and margins
                                              at the top, 230,853 in all (27,967 a lane at the first
                                              synthesis). With release 1.1's AHB decode the top has
                                              16,413. Release 2.0 adds 99 spare cells to the lane and
-                                             492 to the top.
+                                             492 to the top. Release 2.1's reset handshakes give
+                                             26,732 a lane and 16,405 at the top.
    lane cell area   about 4,600 um2 placed   4,400 um2 at synthesis plus scan, trees and repair, as
                                              planned for three taps. With two taps the lane has
                                              3,810.6 um2 at synthesis and 4,336.5 um2 with taps

@@ -1,6 +1,6 @@
 # Manifest of the build: the MD5 of every stage's files of both levels (flow/manifest.py), and its
 # comparison with a committed manifest, stage by stage
-MANIFEST_REFERENCE ?= runs/manifest_r2_0.txt
+MANIFEST_REFERENCE ?= runs/manifest_r2_1.txt
 
 .PHONY: manifest manifest_compare manifest_compare_fails
 

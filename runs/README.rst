@@ -57,6 +57,9 @@ with 12.
    L14    cdr_lane   GDS, sign-off     123.7 x 61.8     +16.1     0         +6.3     0             0      4,348.2 with taps
    T18    top        global route      177.6 x 544.3    -5.5      -18.6     -16.5    0             --     --
    T18    top        GDS, sign-off     177.6 x 544.3    +7.3      0         +5.0     0             0      4,023.5 cells, 65,848.8 macros
+   L15    cdr_lane   GDS, sign-off     123.7 x 61.8     +28.9     0         +6.3     0             0      4,346.2 with taps
+   T19    top        global route      177.6 x 544.3    +10.0     0         +9.4     0             --     --
+   T19    top        GDS, sign-off     177.6 x 544.3    +10.6     0         +10.1    0             0      4,036.1 cells, 65,848.8 macros
    =====  =========  ================  ===============  ========  ========  =======  ============  =====  ====================
 
 L1 to L3 and T3 to T5 placed lanes of three FFE taps; L5 on carry the current two taps. L6 was the
@@ -140,3 +143,10 @@ signoff`` and signed off at both levels, every own check passing. Their RTL, con
 floorplans and settings are L13's and T17's; the netlists' order, and with it every placement,
 differs. T18's global route row is that stage's own summary, after its repair, on global-route
 parasitics, as build A's read; the ECO stage then repaired the extracted design (259 hold buffers).
+
+L15 and T19 are release 2.1 (run R2.1, ``r2_1.rst``): the RTL with the reset handshakes mended
+(commits 6b10083 and b0b9d77), a clean clone of commit 9b5a0c0 built from an empty ``build/`` by
+``make -k -j2 signoff`` and signed off at both levels, every own check passing. Constraints,
+floorplans and settings are L14's and T18's. T19's global route row is that stage's own summary;
+the ECO stage then found the extracted design at setup +10.9 ps and hold -0.1 ps and added 11 hold
+buffers.

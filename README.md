@@ -8,11 +8,11 @@ hands the words to the core clock. The top (`edasich_cdr`) deskews the eight lan
 valid/ready word per core cycle for the FEC decoder, keeps an eye histogram of each lane in SRAM and
 has an AHB-Lite slave for configuration and histogram reads.
 
-![Routed top of run T18: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn, the 20 spare islands outlined in black](doc/images/edasich_cdr_routed.png)
+![Routed top of run T19: eight partitions on the west edge, each row's SRAMs and logic east of it, M4 to M7 drawn, the 20 spare islands outlined in black](doc/images/edasich_cdr_routed.png)
 
 `make pictures` draws `doc/images/edasich_cdr_routed.png` and `doc/images/cdr_lane_routed.png` from
 the final GDS with KLayout (`flow/gds_picture.py`), with each spare island outlined from the
-level's spare list. Both pictures are of release 2.0's layouts as rebuilt, runs T18 and L14.
+level's spare list. Both pictures are of release 2.1's layouts, runs T19 and L15.
 
 ## Releases
 
@@ -21,41 +21,44 @@ level's spare list. Both pictures are of release 2.0's layouts as rebuilt, runs 
 | 1.0 | b43f8ed | L11, T15 | the block as first signed off | signed off; no layout of it exists now and a rebuild gives another top (`runs/r1_1.rst`) |
 | 1.1 | 111889e | L11, E3 | release 1.0's routed top with the AHB error decode as a functional ECO | signed off; no layout of it exists now, as for 1.0 |
 | 2.0 | f26bf9e | L14, T18 | the AHB error decode in the RTL, spare-cell islands at both levels, both levels implemented again; first built at e76bf31 as L13 and T17, rebuilt from an empty `build/` at f26bf9e with a canonical netlist order (`runs/r2_0_rebuild.rst`) | signed off: SIGNOFF PASS from one `make -k -j2 signoff` and `signoff run --release` at both levels, every own check passed, for L13 and T17 and again for L14 and T18 |
+| 2.1 | 9b5a0c0 | L15, T19 | the reset handshakes of every crossing mended in the RTL (interface document, section "Changes from release 2.0"), both levels implemented again from an empty `build/` (`runs/r2_1.rst`) | signed off: SIGNOFF PASS from one `make -k -j2 signoff` and `signoff run --release` at both levels, every own check passed |
 
-Each release builds from its own commit. Releases 1.0 and 1.1 no longer match
-what such a build gives: run R1.1 rebuilt the lane exactly, but the top from release 1.0's inputs
-came out different and stopped in its resize stage, and the cached build that held T15 and E3 is
-gone. The AHB change of release 1.1 answers a transfer to an address that maps to nothing, and a
-write to a read-only top register, with the two-cycle ERROR (interface document, section "Changes
-from release 1.0"). Release 2.0 keeps release 1.0's outlines, pins and pin order, partitions and
-power grid.
+Each release builds from its own commit; release 2.1's later commits change documents and run
+records only. Releases 1.0 and 1.1 no longer match what such a build gives: run R1.1 rebuilt the
+lane exactly, but the top from release 1.0's inputs came out different and stopped in its resize
+stage, and the cached build that held T15 and E3 is gone. The AHB change of release 1.1 answers a
+transfer to an address that maps to nothing, and a write to a read-only top register, with the
+two-cycle ERROR (interface document, section "Changes from release 1.0"). Releases 2.0 and 2.1 keep
+release 1.0's outlines, pins and pin order, partitions and power grid.
+
+Release 2.1 changes the RTL of both levels. Each side of a crossing between clocks now clears its
+request toggle, acknowledge or pointer at the edge that raises its flush flag, where release 2.0
+cleared it one edge later, so that after a short reset, or with a clock stopping during one, a
+partner could take the old toggle or pointer for a new one: a lane write landed after a lane
+reset, a realignment was counted after a core reset, an access after `hresetn` got OKAY with stale
+data, and a core reset could deliver old words again. The bridge no longer takes the moment of its
+reset handshake for an unanswered histogram request, and `LANE_STATUS` and the histogram clear bit
+read 0 after `hresetn` where release 2.0 could read 1. The rule for a host at the partition edge
+changes with it (interface document, section "Register handshake at the partition edge"). The
+change against release 2.0's `rtl/` is `eco/reset_handshake_rtl.patch`, and `make
+reset_handshake_fails` and `make lane_reset_handshake_fails` show the new runs failing on release
+2.0's RTL.
 
 Release 2.0 was first built at commit e76bf31 as runs L13 and T17, in one cached `build/`; that build
 is gone with the machine that held it, and `runs/manifest_r2_0.txt` records the MD5 of each of its
-stage files. Commit f26bf9e rebuilds release 2.0 from an empty `build/` (run R2.0,
-`runs/r2_0_rebuild.rst`) with the same RTL, constraints, floorplans and settings and four changes
-to the flow: synthesis runs one thread and writes its netlist in a canonical order, since the
-top's netlist had come out in another order in nearly every run; the threshold-swap stage undoes a
-change of its repair that is not a threshold swap and repairs again, where it stopped; and the ECO
-and threshold-swap stages read the SDC after the extracted parasitics, as sign-off does. The new
-netlist order gives other layouts, runs L14 and T18. L13's and T17's figures stay in the tables
-below beside them.
+stage files. Commit f26bf9e rebuilt release 2.0 from an empty `build/` as L14 and T18 (run R2.0,
+`runs/r2_0_rebuild.rst`), with synthesis writing a canonical netlist order and the ECO and
+threshold-swap stages reading the SDC after the extracted parasitics. No build of L14 and T18 is
+kept now; `runs/manifest_r2_0_rebuild.txt` records their stage files.
 
 ## Targets and results
 
-**Release 2.0 is signed off, and its rebuild too.** One `make -k -j2 signoff` at commit e76bf31, on
-the `build/` that make had built from the same committed inputs, gave SIGNOFF PASS for the lane
-partition (run L13, 27 passed) and for the top (run T17, 29 passed), every own check passed, and
-`signoff run --release` then passed at both levels (`runs/r2_0.rst`). The rebuild, `make -k -j2
-signoff` and `make handoff` in a clean clone of commit f26bf9e with `build/` linked to an empty
-folder, gave SIGNOFF PASS for L14 (26 passed; `lock`, which needs the locked limits beside the
-clone, passed in a run of its own) and for T18 (29 passed), every own check passed, `signoff run
---release` passed at both levels (lane 28, top 30), and `make handoff` wrote release 2.0's views
-of L14 and T18 (`runs/r2_0_rebuild.rst`). The top's first layout, T16, missed the statement's
-100 ps `core_clk` skew (101.5 ps at SS): row 5's histogram read-data registers arrived 70 ps after
-the median behind a delay buffer that the clock-gate balance put ahead of their gate. The resize
-stage now enlarges the driver at the clock pin of a late `core_clk` gate, and T17, that stage and
-the ones after it rebuilt by make, reads 85.6 ps.
+**Release 2.1 is signed off.** `make -k -j2 signoff` in a clean clone of commit 9b5a0c0, with
+`build/` linked to an empty folder, gave SIGNOFF PASS for the lane partition (run L15, 27 passed)
+and for the top (run T19, 29 passed), every own check passed, `signoff run --release` passed at
+both levels (lane 28, top 30), and `make handoff` wrote release 2.1's views (`runs/r2_1.rst`).
+Release 2.0's rebuild, L14 and T18, is in the table beside them for comparison; it was signed off
+the same way at commit f26bf9e (`runs/r2_0_rebuild.rst`).
 
 Each level carries spare-cell islands for metal-only fixes (specification, section "Spare cells"):
 492 cells in 20 islands at the top, sized so that release 1.1's fix fits in the islands at the AHB
@@ -63,119 +66,90 @@ slave and the top registers, and 99 cells in three islands in each lane. The isl
 fixed by query before global placement (`flow/spares.tcl`) and listed in the hand-off.
 
 The figures below come from sign-off (`signoff run`, every mode and corner, extracted parasitics,
-5% OCV) and from the project's own checks in `checks/`, run on the same layouts. Release 2.0's first
-build is runs L13 and T17, at commit e76bf31's record (`runs/r2_0.rst`); its rebuild is runs L14 and
-T18, R2.0 at commit f26bf9e (`runs/r2_0_rebuild.rst`, `runs/signoff.csv`). Release 1.1's figures
-(runs L11 and E3) are in `runs/eco1.rst`. Figures that rest on the typical-only SRAM views or on the
-partition's abstract are estimates.
+5% OCV) and from the project's own checks in `checks/`, run on the same layouts, at commit 9b5a0c0
+for L15 and T19 (`runs/signoff.csv`) and at commit f26bf9e for L14 and T18. Figures that rest on the
+typical-only SRAM views or on the partition's abstract are estimates.
 
-| target | limit | lane, L13 | lane, L14 (rebuild) | top, T17 | top, T18 (rebuild) | source |
+| target | limit | lane, L14 (2.0) | lane, L15 (2.1) | top, T18 (2.0) | top, T19 (2.1) | source |
 |---|---|---|---|---|---|---|
 | throughput, sustained | 425 Gb/s or more | | | 425.08 Gb/s | 425.08 Gb/s | top bench `+test=workload` |
 | loop latency, ADC port to phase code | 9 lane cycles or fewer | 7 | 7 | | | lane bench `+test=latency` |
-| setup slack, functional mode, every corner | 0 or more | +21.6 ps | +16.1 ps | +7.6 ps at SS | +7.3 ps at SS | sign-off `slack` |
-| setup slack, shift mode, every corner | 0 or more | +21.6 ps | +16.1 ps | +108.2 ps at SS | +82.1 ps at SS | sign-off `slack` |
-| hold slack, every mode and corner | 0 or more | +7.1 ps (FF) | +6.3 ps (FF) | +14.6 ps (FF) | +5.0 ps (FF) | sign-off `slack` |
-| core_clk insertion, top pin to every register | 590 ps or less | 72.9 ps in the partition | 73.0 ps in the partition | 414.6 ps (slow), 252.9 ps (fast) | 412.3 ps (slow), 255.1 ps (fast) | own `clock_tree` |
-| core_clk skew, partitions and SRAMs included | 100 ps or less | 3.1 ps | 2.8 ps | 85.6 ps (slow), 57.7 ps (fast) | 77.7 ps (slow), 56.1 ps (fast) | own `clock_tree` |
-| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 256.9 ps, 34.9 ps (slow); 148.4 ps, 19.5 ps (fast) | 255.6 ps, 33.0 ps (slow); 148.3 ps, 19.0 ps (fast) | 259.9 ps, 35.0 ps (slow); 151.3 ps, 19.5 ps (fast), worst instance | 258.6 ps, 33.1 ps (slow); 151.3 ps, 19.0 ps (fast), worst instance | own `clock_tree` |
-| clock-pin slew at TT | 60 ps or less | 29.7 ps | 32.4 ps | 54.1 ps | 53.3 ps | sign-off `clocks` |
-| Gray pointer bus delay and spread | 700 ps, 120 ps | 112.5 ps, 18.2 ps (slow); 57.9 ps, 9.4 ps (fast) | 109.1 ps, 13.8 ps (slow); 56.3 ps, 7.4 ps (fast) | as L13, in each instance | as L14, in each instance | own `gray_bus` |
-| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | | setup +7.6 ps (SS), hold +21.2 ps (SS) and +6.7 ps (FF) | setup +7.3 ps (SS), hold +18.6 ps (SS) and +5.9 ps (FF) | own `flat_timing` |
-| static IR drop | 0.8% lane, 2.2% top | 0.54% VDD, 0.22% VSS | 0.48% VDD, 0.25% VSS | 1.54% VDD, 1.84% VSS, at the deskew SRAMs | 1.55% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
+| setup slack, functional mode, every corner | 0 or more | +16.1 ps | +28.9 ps | +7.3 ps at SS | +10.6 ps at SS | sign-off `slack` |
+| setup slack, shift mode, every corner | 0 or more | +16.1 ps | +28.9 ps | +82.1 ps at SS | +173.4 ps at SS | sign-off `slack` |
+| hold slack, every mode and corner | 0 or more | +6.3 ps (FF) | +6.3 ps (FF) | +5.0 ps (FF) | +10.1 ps (FF) | sign-off `slack` |
+| core_clk insertion, top pin to every register | 590 ps or less | 73.0 ps in the partition | 73.7 ps in the partition | 412.3 ps (slow), 255.1 ps (fast) | 435.6 ps (slow), 261.2 ps (fast) | own `clock_tree` |
+| core_clk skew, partitions and SRAMs included | 100 ps or less | 2.8 ps | 3.7 ps | 77.7 ps (slow), 56.1 ps (fast) | 76.2 ps (slow), 48.4 ps (fast) | own `clock_tree` |
+| lane_clk insertion and skew, each partition | 350 ps, 80 ps | 255.6 ps, 33.0 ps (slow); 148.3 ps, 19.0 ps (fast) | 253.1 ps, 31.9 ps (slow); 146.2 ps, 17.8 ps (fast) | 258.6 ps, 33.1 ps (slow); 151.3 ps, 19.0 ps (fast), worst instance | 256.0 ps, 32.0 ps (slow); 149.2 ps, 17.8 ps (fast), worst instance | own `clock_tree` |
+| clock-pin slew at TT | 60 ps or less | 32.4 ps | 29.6 ps | 53.3 ps | 51.9 ps | sign-off `clocks` |
+| Gray pointer bus delay and spread | 700 ps, 120 ps | 109.1 ps, 13.8 ps (slow); 56.3 ps, 7.4 ps (fast) | 138.0 ps, 45.7 ps (slow); 70.1 ps, 22.5 ps (fast) | as L14, in each instance | as L15, in each instance | own `gray_bus` |
+| flat setup and hold, partitions' netlists and SPEF in place | 0 or more | | | setup +7.3 ps (SS), hold +18.6 ps (SS) and +5.9 ps (FF) | setup +10.6 ps (SS), hold +19.4 ps (SS) and +6.3 ps (FF) | own `flat_timing` |
+| static IR drop | 0.8% lane, 2.2% top | 0.48% VDD, 0.25% VSS | 0.45% VDD, 0.23% VSS | 1.55% VDD, 1.84% VSS, at the deskew SRAMs | 1.55% VDD, 1.84% VSS, at the deskew SRAMs | sign-off `ir` |
 | partition utilization | 58% (the floorplan check's 58 +- 2) | 58.7% | 58.7% | | | own `figures` |
 | top channels | 12 um or narrower | | | 2.97 um | 2.97 um | own `figures` |
-| SLVT share of cells | 32% or less | 0.1% | 0.1% | 0.6% | 0.7% | own `figures` |
-| slew, capacitance, port buffers | no violation | met | met | met (worst slew 50.1 ps into a partition's `scan_en` against 60) | met (worst slew 22.1 ps into a partition's `scan_in[1]` against 60) | sign-off `electrical` |
+| SLVT share of cells | 32% or less | 0.1% | 0.1% | 0.7% | 0.5% | own `figures` |
+| slew, capacitance, port buffers | no violation | met | met | met (worst slew 22.1 ps into a partition's `scan_in[1]` against 60) | met (worst slew 22.4 ps into a partition's `scan_en` against 60) | sign-off `electrical` |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off `drc`, `lvs`, `routing` |
-| cells (statement's estimate) | about 27,000 a lane and 12,000 at the top; the lane is built with `FFE_TAPS` = 2 (planned 3, accepted 2 to 4), and the top's 16,413 are 37% over its estimate, within its ceiling of 24,000 | 26,809 and 99 spares | 26,809 and 99 spares | 16,413 of its own and 492 spares, 230,885 with the partitions | 16,413 of its own and 492 spares, 230,885 with the partitions | sign-off `size`, stage summaries |
-| cell area | | 4,347.3 um2 with taps | 4,348.2 um2 with taps | 4,040.9 um2, 65,848.8 um2 of macros | 4,023.5 um2, 65,848.8 um2 of macros | sign-off `placement` |
-| power at the workload | (reported) | 17.8 mW | 17.8 mW | 280.2 mW, each partition at its own run's 17.8 mW (an estimate) | 280.0 mW, each partition at its own run's 17.8 mW (an estimate) | sign-off `power` |
+| cells (statement's estimate) | about 27,000 a lane and 12,000 at the top; the lane is built with `FFE_TAPS` = 2 (planned 3, accepted 2 to 4), and the top's own cells are 37% over its estimate, within its ceiling of 24,000 | 26,809 and 99 spares | 26,732 and 99 spares | 16,413 of its own and 492 spares, 230,885 with the partitions | 16,405 of its own and 492 spares, 230,261 with the partitions | sign-off `size`, stage summaries |
+| cell area | | 4,348.2 um2 with taps | 4,346.2 um2 with taps | 4,023.5 um2, 65,848.8 um2 of macros | 4,036.1 um2, 65,848.8 um2 of macros | sign-off `placement` |
+| power at the workload | (reported) | 17.8 mW | 17.8 mW | 280.0 mW, each partition at its own run's 17.8 mW (an estimate) | 280.3 mW, each partition at its own run's 17.8 mW (an estimate) | sign-off `power` |
 
 ## What is closed and what is open
 
-Closed at this commit (release 2.0: runs L13 and T17 as first built, L14 and T18 as rebuilt):
-- Release 2.0 rebuilt from an empty `build/` (run R2.0, `runs/r2_0_rebuild.rst`): in a clean clone
-  of commit f26bf9e, `make -k -j2 signoff` gave SIGNOFF PASS for L14 and T18 with every own check
-  passing, `signoff run --release` passed at both levels, and `make handoff` wrote release 2.0's
-  views. `make manifest` lists every stage file of the build with date records stripped
-  (`runs/manifest_r2_0_rebuild.txt`); against release 2.0's first build (`runs/manifest_r2_0.txt`)
-  both levels differ from synthesis on, as the canonical netlist order makes them. The rebuild ran
-  on another processor than build A of the same commits (AMD EPYC family 23 against family 25) and
-  gave the same netlists and, in every figure recorded of build A, the same lane and the same top
-  up to its ECO stage; the old flow built L13's lane exactly, file by file, to its global route on
-  this processor.
-- The top's netlist no longer changes from run to run: synthesis runs one thread and writes a
+Closed at this commit (release 2.1: runs L15 and T19):
+- The reset handshakes: every side of every crossing clears its toggle or pointer at the edge that
+  raises its flush flag, with no access at that edge, and the bridge no longer takes a state of its
+  reset handshake for an unanswered histogram request or a standing `lane_active` for a running
+  clock. The specification's crossing rules and the interface's partition-edge rule say so. The
+  directed top bench `tb/edasich_cdr_reset_tb.sv` (`make reset_handshake`) and the lane bench's run
+  `reset_handshake` sweep short lane, core and `hresetn` resets and clocks stopping during them; on
+  release 2.0's RTL they fail in 105 of 246 swept tries at the top and 53 of 193 in the lane, on
+  release 2.1's in none (`runs/r2_1.rst`).
+- Release 2.1 implemented from an empty `build/`: SIGNOFF PASS for L15 and T19 with every own check
+  passing, `signoff run --release` at both levels, and `make handoff`'s views in
+  `build/handoff/release_2.1`, every stand-alone SDC within 0.0005 ps of the original on the same
+  layout.
+- The interface and the specification state the timeout as `BRIDGE_TIMEOUT` + 3 wait states, the
+  two wait states before every ERROR at once, and the reset outcomes that they had left open or
+  given wrongly (`DESKEW_STATUS` after a core reset, the clear bit after `hresetn`, an access that
+  times out before it is sent, and others).
+- The top's netlist does not change from run to run: synthesis runs one thread and writes a
   canonical order (`make synth_repeat`, in CI, with `make synth_repeat_fails` on the old script).
-  Every stage records the tools that ran it (binary behind its wrapper, MD5, version, C and maths
-  libraries, shared libraries) with the processor and C library, and each tool's fingerprint is an
-  input of the stages that run it.
-- The ECO and threshold-swap stages read the SDC after the extracted parasitics (commit f26bf9e), as
-  sign-off does, and the swap stage takes back a change of its repair that is not a threshold swap
-  and repairs again (commit 6832ac4). Without them a build of these commits' netlists missed
-  setup by 14.9 ps at SS on `fec_ready` into the deskew control (`runs/r2_0_rebuild.rst`).
-- The AHB error decode is in `rtl/` and the top bench. The top's bench passes all runs, with the
-  bus-error run among them, with 98.88% of lines and 98.51% of branches covered and 28 of 30
-  mutants (20 of 20 in control logic) caught. `make bus_error_fails` shows the bus-error run failing
-  on release 1.0's slave, made by reversing `eco/ahb_error_rtl.patch` (102 errors).
+  Every stage records the tools that ran it, and each tool's fingerprint is an input of the stages
+  that run it.
+- The AHB error decode is in `rtl/` and the top bench; `make bus_error_fails` shows the bus-error run
+  failing on release 1.0's slave, made by reversing `eco/ahb_error_rtl.patch`.
 - Spare cells at both levels, with their sizing, mix, places and connections in the specification,
   and a review of the plan before the layout ran (design review, S1 to S12). Every stage summary
   counts the spares (99 and 492 from the spare stage to the final database), and the floorplan check
   fails a spare flop whose clock pin is on a clock tree (`make check_floorplan_fails`).
-- SIGNOFF PASS at both levels from one `make -k -j2 signoff` at commit e76bf31, and `signoff run
-  --release` at both levels.
-- Every own check on L13 and T17, and again on L14 and T18: flat timing, the clock trees of the
-  partition and of every clock at the top (`core_clk` skew 85.6 ps at SS on T17, 77.7 ps on T18), Gray buses, figures, channels, the SRAM clock pins at
-  SS, TT and FF, the floorplan check, the scan shift of all 33 chains (30,489 scan cells),
-  shift-mode hold at every scan input, and the four-state run. `tb/pending` is empty.
-- The resize stage enlarges the driver at the clock pin of a `core_clk` gate whose registers arrive
-  more than 30 ps after the median of the ungated registers at TT; on T17 it chose a `BUFx6f` for
-  the delay buffer ahead of row 5's histogram read-data gate, which closed T16's skew miss.
-- `make handoff` wrote release 2.0's views of L13 and T17 into `build/handoff/release_2.0`, with
-  the spare lists (99 and 492 cells), and every stand-alone SDC matched the original on the same
-  layout within 0.0005 ps (`checks/handoff_sdc.tcl`, 12 files); at commit f26bf9e it wrote them
-  again from L14 and T18, every stand-alone SDC again within 0.0003 ps of the original.
-- The final stage's summary reads the extracted parasitics back and the SDC after them (commit
-  5c52c75). It had timed ideal wires, with T17 at setup +54.7 ps and hold -6.1 ps at SS; it now
-  reads +7.6 ps and +25.6 ps on T17 and +21.6 ps and +21.6 ps on L13, sign-off's setup slack at
-  both levels. `make -k -j2 signoff` at that commit remade both final stages and GDS from the same
-  databases (same checksums; the GDS differ only in their date records) and gave SIGNOFF PASS at
-  both levels again, with every own check; `signoff run --release` passed at both levels again at
-  commit 296f013 (lane 28, top 30).
-- The top's clock tree stage moves any `core_clk` register further than 60 um from its leaf driver
-  to the nearest leaf, the cause of R1.1's stop. T16's and T17's tree had none to move.
-- CI without release 1.1's steps: `.ci/run` passed in 9.7 minutes (583 s) in a clean clone of
-  commit 4323177 with an empty HOME on an otherwise idle machine, and in 10.5 minutes (631 s) at
-  commit 5ff0b28 with the top's sign-off running beside it. In clean clones with an empty HOME it
-  passed at commit 7e5586b in 9.5 minutes (571 s) and at commit 296f013 in 12.6 minutes (755 s),
-  the latter with both levels' release runs beside it. With the synthesis repeat added, it passed
-  at commit 665d6f9 in 19.3 minutes (1,155 s) beside the rebuild's lane stages (detailed routing on
-  12 threads), at commit f4d7ef5 in 14.7 minutes (884 s) beside the top's release run, and at
-  commit fcc1635 in 15.1 minutes (908 s) with nothing beside it; all are within the 20-minute aim,
-  the first by less than a minute.
+- The resize stage enlarges the driver at the clock pin of a late `core_clk` gate (on T19 four
+  drivers), and the top's clock tree stage moves any `core_clk` register further than 60 um from its
+  leaf driver to the nearest leaf.
+- Mutants: the lane's sign-off catches 30 of 30 (19 of 20 in control logic), the top's 28 of 30 (19
+  of 20). The top's survivors are listed in `runs/r2_1.rst` with the reason no run at the top's ports
+  can tell them apart within the documents' rules; they are not covered by a new test.
+- CI: `.ci/run` passed in a clean clone of commit 9b5a0c0 with an empty HOME in 14.8 minutes (889 s),
+  with the top's ECO stage running beside it.
 
 Open:
 - The clock tree, clock sink, global route and resize stages still read the SDC before their
   parasitics, so `at_mean_arrival` picks each port's reference register on arrivals without wires
-  there (on T17 the `core_clk` one arrived 25.1 ps ahead of the mean, the `hclk` one 11.3 ps). The
-  ECO and threshold-swap stages, which repair on the routed design, now read them in sign-off's
-  order, and the final stage, sign-off, the own checks and the hand-off SDC already did
-  (`runs/r2_0.rst`, `runs/r2_0_rebuild.rst`, `tests/port_reference_probe.tcl`). Mending the rest
-  changes the layout, so it is left to the next implementation of both levels.
-- SRAM clock pins: every pin of T17 and of T18 is within its macro's 227 ps at every corner, but
-  `u_histogram_sram6` reads 91.2 ps at TT on T17 (99.8 ps at SS) and 69.0 ps at TT on T18 (78.0 ps at
-  SS, 64.5 ps at FF), over the 60 ps that the check prints beside the limit. Sign-off does not judge macro
-  clock pins.
+  there. The ECO and threshold-swap stages, which repair on the routed design, read them in
+  sign-off's order, and the final stage, sign-off, the own checks and the hand-off SDC do too
+  (`runs/r2_0.rst`, `runs/r2_0_rebuild.rst`, `tests/port_reference_probe.tcl`). Release 2.1 was
+  implemented with the flow as it stood, so this is still open.
+- SRAM clock pins: every pin of T19 is within its macro's 227 ps at every corner, but
+  `u_deskew_sram1`'s read clock reads 71.3 ps at TT (79.6 ps at SS, 67.2 ps at FF), over the 60 ps
+  that the check prints beside the limit, as release 2.0's worst pin was. Sign-off does not judge
+  macro clock pins.
 - No fix has used a spare yet, so the islands' routability, the hook-up of a spare flop to a clock
   leaf and a replay of release 1.1's cone onto the spares are untested.
 - Releases 1.0 and 1.1 can't be rebuilt exactly, and no layout or view of either exists
-  (`runs/r1_1.rst`).
-- Release 2.0's first layouts, L13 and T17, can't be rebuilt: their build is gone, and the flow of
-  their commit gives the lane exactly but orders the top's netlist anew in each run. Release 2.0 is
-  now L14 and T18 from commit f26bf9e. That build repeated across two processors of this machine
-  kind, as far as the records of the first one reach (its files are gone, so no file-by-file
-  comparison was made across processors, and the top was not compared beyond its ECO stage). With
-  other tool binaries or libraries, which the fingerprints would show, a rebuild is untested.
+  (`runs/r1_1.rst`). Release 2.0's L13 and T17 can't be rebuilt either; L14 and T18 build from
+  commit f26bf9e, but no build of them is kept.
+- The reset benches see some phases only: the top bench's two runs lie about one core period apart
+  in `hclk` phase, and only one of its tries catches a clear write dropped after `hresetn`
+  (`runs/r2_1.rst`).
 
 ## Building and testing
 
@@ -185,7 +159,9 @@ The test command, which CI runs, is
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the bus-error bench on the RTL and on release 1.0's slave (`make bus_error bus_error_fails`), the
-four-state run, the directed marker-flag and histogram-clear benches, each with its failing case,
+four-state run, the directed marker-flag, histogram-clear and reset-handshake benches and the lane
+bench's reset-handshake run, each with its failing case (`make reset_handshake_fails` and `make
+lane_reset_handshake_fails` on release 2.0's RTL, made by reversing `eco/reset_handshake_rtl.patch`),
 the synthesis repeat of both levels (`make synth_repeat`: one thread, every core, and one thread with
 a longer environment and no address randomization must give one netlist),
 the flow through placement of both levels (the top against views of the placed partition), `signoff
@@ -195,7 +171,8 @@ the start, the shorter steps at a lower priority. A clean clone of commit 432317
 HOME on the machine's 15 otherwise idle cores, passed `.ci/run` in 9.7 minutes (583 s); with the
 synthesis repeat, a clean clone of commit f4d7ef5 passed in 14.7 minutes (884 s) with a sign-off
 run beside it, and one of commit fcc1635 in 15.1 minutes (908 s) on the otherwise idle cores of a
-machine of an older processor family (AMD EPYC family 23).
+machine of an older processor family (AMD EPYC family 23). With the reset-handshake benches, a clean
+clone of commit 9b5a0c0 passed in 14.8 minutes (889 s) beside the top's ECO stage.
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
@@ -205,19 +182,20 @@ of each input under `build/sums` is rewritten only when the input changes. A cac
 therefore survives a fresh checkout, and only the stages whose inputs changed run again. The tools
 are inputs too: each tool's fingerprint (`flow/fingerprint.py`) is rewritten under `build/sums` only
 when it changes, and each stage records what ran it in its `_tools.txt` (`flow/stage_record.sh`).
-For run R2.0 (L14 and T18) from an empty `build/`, on 15 cores, the lane took 59 minutes from
-synthesis to its views, 41 of them in detailed routing, and the top 134 minutes from its floorplan
-to GDS, 35 of them in detailed routing, 37 in the ECO stage and 39 in the resize stage, which routes
-the whole top again. The sign-off runs took 9 minutes (lane) and 48 minutes (top), and the own
-checks 35 minutes after them, beside the top's release run. `make manifest` writes the MD5 of every stage file of both levels,
-date records stripped, into `build/manifest.txt` (`flow/manifest.py`), and `make manifest_compare`
-compares it with `runs/manifest_r2_0.txt` stage by stage (`make manifest_compare_fails` shows it
-failing on one changed checksum).
+For run R2.1 (L15 and T19) from an empty `build/`, on 15 cores of an AMD EPYC of family 25, the
+lane took 24 minutes from synthesis to its views, 16 of them in detailed routing, and the top 88
+minutes from its floorplan to GDS, 25 of them in detailed routing, 26 in the ECO stage and 26 in the
+resize stage, which routes the whole top again. The sign-off runs took 7 minutes (lane) and 32
+minutes (top), and the own checks 24 minutes after them. Run R2.0 took 59 and 134 minutes for the
+same stages on a processor of family 23 (`runs/r2_0_rebuild.rst`). `make manifest` writes the MD5 of every stage
+file of both levels, date records stripped, into `build/manifest.txt` (`flow/manifest.py`), and
+`make manifest_compare` compares it with release 2.1's `runs/manifest_r2_1.txt` stage by stage
+(`make manifest_compare_fails` shows it failing on one changed checksum).
 `make reports_fail` and the other `*_fails` targets show each own check failing on a bad input;
 `make eco_resize_check_fails` shows the resize stage's check failing on the ECO stage's output,
 ahead of the resize.
-`make handoff` collects release 2.0's GDS, LEF, Liberty, netlists, SPEF, SDC and spare lists for chip
-integration in `build/handoff/release_2.0`, the partition's in `cdr_lane/` and the top's in
+`make handoff` collects release 2.1's GDS, LEF, Liberty, netlists, SPEF, SDC and spare lists for chip
+integration in `build/handoff/release_2.1`, the partition's in `cdr_lane/` and the top's in
 `edasich_cdr/`, with stand-alone SDC for each mode and corner (`flow/handoff_sdc.tcl`, checked by
 `checks/handoff_sdc.tcl`), a SPEF named for each corner and `MD5SUMS`; `doc/integration.rst` says what
 they hold and where they fall short.
@@ -233,7 +211,7 @@ installed flow (`$FLOW_HOME/platforms/asap7`), used by path.
 | `rtl/` | Verilog, one module per file; `rtl/macro/` holds our models of the SRAM macros and kit cells |
 | `model/` | Python reference model, its tests and the vector generator |
 | `tb/` | lane and top benches, `tb/pending` |
-| `eco/` | release 1.1's RTL change as a patch against release 1.0's `rtl/`, which `make bus_error_fails` reverses |
+| `eco/` | release 1.1's AHB change as a patch against release 1.0's `rtl/`, which `make bus_error_fails` reverses, and release 2.1's reset-handshake change against release 2.0's, which the `*reset_handshake_fails` targets reverse |
 | `tests/` | vectors written by `model/make_vectors.py` (`tests/cases/`), the floorplan check's spare-clock fault, the port-reference, synthesis-repeat and placement-shift probes |
 | `constraints/` | SDC by level and mode, in ps and fF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the GDS's DEF copy, the floorplan check, the tool fingerprints, stage records and the build manifest |
