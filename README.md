@@ -23,8 +23,9 @@ level's spare list. Both pictures are of release 2.1's layouts, runs T19 and L15
 | 2.0 | f26bf9e | L14, T18 | the AHB error decode in the RTL, spare-cell islands at both levels, both levels implemented again; first built at e76bf31 as L13 and T17, rebuilt from an empty `build/` at f26bf9e with a canonical netlist order (`runs/r2_0_rebuild.rst`) | signed off: SIGNOFF PASS from one `make -k -j2 signoff` and `signoff run --release` at both levels, every own check passed, for L13 and T17 and again for L14 and T18 |
 | 2.1 | 9b5a0c0 | L15, T19 | the reset handshakes of every crossing mended in the RTL (interface document, section "Changes from release 2.0"), both levels implemented again from an empty `build/` (`runs/r2_1.rst`) | signed off: SIGNOFF PASS from one `make -k -j2 signoff` and `signoff run --release` at both levels, every own check passed |
 
-Each release builds from its own commit; release 2.1's later commits change documents and run
-records only. Releases 1.0 and 1.1 no longer match what such a build gives: run R1.1 rebuilt the
+Each release builds from its own commit; release 2.1's later commits change documents, run
+records and the manifest that `make manifest_compare` reads, and `make` at them rebuilds nothing.
+Releases 1.0 and 1.1 no longer match what such a build gives: run R1.1 rebuilt the
 lane exactly, but the top from release 1.0's inputs came out different and stopped in its resize
 stage, and the cached build that held T15 and E3 is gone. The AHB change of release 1.1 answers a
 transfer to an address that maps to nothing, and a write to a read-only top register, with the
@@ -128,8 +129,9 @@ Closed at this commit (release 2.1: runs L15 and T19):
 - Mutants: the lane's sign-off catches 30 of 30 (19 of 20 in control logic), the top's 28 of 30 (19
   of 20). The top's survivors are listed in `runs/r2_1.rst` with the reason no run at the top's ports
   can tell them apart within the documents' rules; they are not covered by a new test.
-- CI: `.ci/run` passed in a clean clone of commit 9b5a0c0 with an empty HOME in 14.8 minutes (889 s),
-  with the top's ECO stage running beside it.
+- CI: `.ci/run` passed in clean clones with an empty HOME, of commit 9b5a0c0 in 14.8 minutes (889 s)
+  with the top's ECO stage running beside it, and of commit c351ca3 in 11.3 minutes (678 s) on
+  otherwise idle cores.
 
 Open:
 - The clock tree, clock sink, global route and resize stages still read the SDC before their
@@ -172,7 +174,8 @@ HOME on the machine's 15 otherwise idle cores, passed `.ci/run` in 9.7 minutes (
 synthesis repeat, a clean clone of commit f4d7ef5 passed in 14.7 minutes (884 s) with a sign-off
 run beside it, and one of commit fcc1635 in 15.1 minutes (908 s) on the otherwise idle cores of a
 machine of an older processor family (AMD EPYC family 23). With the reset-handshake benches, a clean
-clone of commit 9b5a0c0 passed in 14.8 minutes (889 s) beside the top's ECO stage.
+clone of commit 9b5a0c0 passed in 14.8 minutes (889 s) beside the top's ECO stage, and one of commit
+c351ca3 in 11.3 minutes (678 s) on otherwise idle cores of a processor of family 25.
 
 `make signoff` builds both levels to GDS, runs `signoff run` at both levels with `--record`
 (figures into `runs/signoff.csv`), then the own checks, and writes their results under
